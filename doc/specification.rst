@@ -1,0 +1,568 @@
+Kosciusko-GEO specification
+===========================
+
+Kosciusko-GEO turns each optical event of one lightning-imager camera into a
+latitude and longitude on the cloud-top surface. An event enters on a
+valid/ready link, is corrected for lens distortion, rotated into Earth-fixed
+coordinates with the attitude at the event's time, intersected with the WGS84
+ellipsoid raised by the local cloud-top height, and leaves as a 96-bit result
+record. The processor carries four copies of the block, one per camera.
+
+The block is one flat level, ``kgeo``, closed on sky130hd at 80 MHz. Ports,
+registers and the handshake rules are in the Kosciusko-GEO interface
+description. This page fixes the arithmetic, the units, the timing
+inside the block, the resets and the physical plan. Every number that the
+reference model and the testbench need is given here once.
+
+Notation
+--------
+
+All words are two's complement unless marked unsigned.
+
+========================  ==================================================
+``asr(x, n)``             arithmetic shift right of an exact integer, rounding
+                          towards minus infinity (``floor(x / 2**n)``)
+``sat24(x)``              ``x`` clamped to ``[-2**23, 2**23 - 1]``
+``sat32(x)``              ``x`` clamped to ``[-2**31, 2**31 - 1]``
+Qm.f                      a signed word with ``f`` fraction bits
+========================  ==================================================
+
+Products and sums are exact (as wide as they need to be) unless a ``sat`` or
+``asr`` is written. Two expressions that are equal as exact integers are the
+same computation, so the hardware may reorder exact sums freely.
+
+Units
+-----
+
+==========================  =============================================
+quantity                    unit
+==========================  =============================================
+Earth-fixed position        24-bit integer, 8 m per LSB (spans +-67,108 km)
+range along the ray         24-bit integer, 8 m per LSB
+direction, focal plane      Q1.22 (24 bits)
+attitude on the link        Q1.30 (32 bits)
+attitude in the data path   Q1.22 (24 bits)
+angle (latitude, longitude) 24 bits, pi / 2**23 rad per LSB (180 deg = 2**23)
+time tag                    32-bit unsigned, 1/1024 ms per LSB
+cloud-top height            16-bit unsigned, 8 m per LSB
+==========================  =============================================
+
+The geostationary radius (42,164 km, 5,270,521 LSB) fits with headroom at
+every sub-satellite longitude, so the satellite position never saturates.
+
+Fixed constants
+~~~~~~~~~~~~~~~
+
+===========  ===========  ======================================================
+name         value        meaning
+===========  ===========  ======================================================
+``ONE``      4194304      1.0 in Q1.22
+``A0``       797267       WGS84 equatorial radius, 6,378,137 m
+``KZ0``      4208414      a / b of WGS84 in Q1.22
+``KZ1``      297922       -d(kz)/dh per 8 m, in units of 2**-46
+``KC``       6907013      CORDIC gain of 22 rotations in Q1.22 (1.64676026)
+===========  ===========  ======================================================
+
+Event and result formats
+------------------------
+
+The event word is ``{time_tag[31:0], row[9:0], column[9:0], amplitude[11:0]}``,
+most significant first. The result record is
+``{time_tag[31:0], latitude[23:0], longitude[23:0], amplitude[11:0], status[3:0]}``.
+
+========  ===============  ===================================================
+bit       name             set when
+========  ===============  ===================================================
+3         ``off_earth``    the ray misses the raised ellipsoid; latitude and
+                           longitude are then 0
+2         ``limb``         the ray meets the surface within grazing range
+                           (``0 <= D < 2**36``, see the solver lane)
+1         ``att_none``     no attitude sample is held; the identity is used
+0         ``att_fallback`` the bracketing pair was not usable; the newest
+                           sample is used without interpolation
+========  ===============  ===================================================
+
+``att_none`` always comes with ``att_fallback``.
+
+Data flow and timing
+--------------------
+
+Every unit but the solver lanes takes a new event every 10 cycles, so the
+number of lanes alone sets the throughput. The front end has a fixed
+latency, counted from the cycle in which the dispatcher issues an event from
+the event buffer (cycle 0).
+
+=============================  =========================  =====================
+stage                          output valid at cycle       module
+=============================  =========================  =====================
+event buffer                   accepted event at the head  ``kgeo_event_buffer``
+                               one cycle after acceptance
+issue                          0                           ``kgeo_dispatch``
+attitude lookup                12                          ``kgeo_attitude_store``
+line of sight and height       14                          ``kgeo_line_of_sight``
+rotation                       26                          ``kgeo_rotation``
+lane start                     28 when a lane is free      ``kgeo_dispatch``
+lane result                    start + ``LANE_LATENCY``    ``kgeo_solver_lane``
+CORDIC pair                    + ``CORDIC_LATENCY``        ``kgeo_cordic_pair``
+result buffer                  + 2 (``res_valid``)         ``kgeo_result_buffer``
+=============================  =========================  =====================
+
+``LANE_LATENCY`` is at most 48 cycles and a lane starts a new event 40 cycles
+after its previous start. ``CORDIC_LATENCY`` is at most 26. The latency from
+acceptance on the event link to ``res_valid`` is therefore at most
+1 + 28 + 48 + 26 + 2 = 105 cycles, within the 110-cycle bound. The measured
+figure is in the README with the run that made it.
+
+Flow control
+~~~~~~~~~~~~
+
+The dispatcher issues an event only when all of these hold: the head of the
+event buffer is valid, at least 10 cycles have passed since the previous
+issue, fewer than two events are in the front end or waiting for a lane, and
+fewer than eight events are in flight between issue and the result link. The
+last rule reserves a slot in the eight-entry result buffer for every event in
+flight, so no pipeline ever stalls. Back-pressure on ``res_ready`` fills the
+result buffer, then stops issue, then fills the event buffer, and only then
+drops ``ev_ready``.
+
+Latency is counted from the clock edge at which an event is accepted
+(``ev_valid`` and ``ev_ready`` high) to the first edge at which its result is
+presented (``res_valid`` high). Any ready that holds the event, inside the
+block or on the result link, counts as back-pressure. An event offered no
+faster than the block's rate, with ``res_ready`` high, meets none and stays
+within 110 cycles. An event that queues behind others in the event buffer
+waits up to 40 / ``LANES`` cycles for each event ahead of it, so a full buffer
+adds up to 160 cycles with two lanes. The burst run of the testbench checks
+that bound as ``latency <= 105 + 20 * (events ahead)``.
+
+Attitude store
+--------------
+
+Samples
+~~~~~~~
+
+A sample is five words on the attitude link: its time tag, then q0 to q3 of
+the body-to-Earth-fixed quaternion in Q1.30, with ``att_last`` on the fifth.
+A sample ends at ``att_last``. One with other than five words is dropped and
+counted. Either sign of a quaternion is accepted.
+
+Each sample is composed with the camera alignment quaternion ``a``
+(registers ``ALIGN_Q0`` to ``ALIGN_Q3``, Q1.30) on write, ``c = q * a``
+(Hamilton product), with exact 64-bit products:
+
+::
+
+   c0 = sat32(asr(q0*a0 - q1*a1 - q2*a2 - q3*a3, 30))
+   c1 = sat32(asr(q0*a1 + q1*a0 + q2*a3 - q3*a2, 30))
+   c2 = sat32(asr(q0*a2 - q1*a3 + q2*a0 + q3*a1, 30))
+   c3 = sat32(asr(q0*a3 + q1*a2 - q2*a1 + q3*a0, 30))
+
+The composed quaternion turns camera-frame vectors into Earth-fixed ones.
+
+Storage
+~~~~~~~
+
+Slot ``k`` is ``tag[17:10]``. Even slots live in ``u_att_even`` and odd slots
+in ``u_att_odd``, word ``c_i`` of slot ``k`` at address ``{k[7:1], i[1:0]}``.
+The store keeps the newest sample's period ``N`` (``tag[31:10]``, 22 bits), a
+flag that some sample is held, and a valid bit for each slot.
+
+A sample with period ``P`` is taken as follows. Differences of periods are
+taken modulo ``2**22`` as signed 22-bit numbers.
+
+1. A tag with ``tag[9:0] != 0`` is off the grid: drop and count it.
+2. With no sample held, accept it.
+3. Otherwise, with ``delta = P - N``: accept it if ``delta >= 1``. Else it is
+   not newer than the newest: drop and count it, unless it is the third
+   rejected on-grid sample in a row whose tags each advance by exactly 1024
+   on the previous rejected one. That third sample is accepted as a restart,
+   and all valid bits are cleared first. Any accepted sample, and any
+   off-grid sample, ends such a run.
+4. Before the first word is written, clear the valid bits of every slot from
+   ``N + 1`` to ``P`` (the target slot included), or of all slots if
+   ``delta >= 256`` or on a restart.
+5. Write ``c0`` to ``c3``. Then set the valid bit of slot ``P mod 256`` and
+   set ``N = P``.
+
+The count of dropped samples (``ATT_DROPPED``) saturates at 65,535. A core
+reset clears the valid bits, the held flag and the count, and leaves the
+memories as they are.
+
+A sample's effect is complete at most 512 cycles after its last word is
+accepted, while events arrive at the block's rate. ``att_ready`` is low while
+the previous sample is being composed and written, which takes at most that
+long.
+
+Lookup
+~~~~~~
+
+For an event with tag ``T``, let ``E = T[31:10]``, ``k = E mod 256``,
+``w = T[9:0]`` and ``d = N - E`` (signed 22-bit). The pair is usable when a
+sample is held, ``1 <= d <= 254``, and slots ``k`` and ``k + 1`` are both
+valid. The check and the eight reads of the pair are one indivisible
+operation: no sample write or valid-bit change falls between them.
+
+* No sample held: the quaternion is ``(ONE, 0, 0, 0)`` and ``att_none`` and
+  ``att_fallback`` are set.
+* Pair not usable: the newest sample (slot ``N mod 256``) is used with
+  ``w = 0`` and ``att_fallback`` is set. For a late event (``d <= 0``) the
+  newest sample is also the nearest. For an event in a gap or outside the
+  window it is the nearest sample that is known to be current.
+* Pair usable: interpolate as below.
+
+With ``ck`` and ``cn`` the stored words of slots ``k`` and ``k + 1``:
+
+::
+
+   qk_i  = asr(ck_i, 8)                                   (Q1.22)
+   qn_i  = asr(cn_i, 8)
+   dot   = sum over i of asr(ck_i, 16) * asr(cn_i, 16)
+   qn_i  = sat24(-qn_i)   for every i, if dot < 0
+   q_i   = sat24(qk_i + asr((qn_i - qk_i) * w, 10))
+
+The sign rule keeps the pair on one side, since ``q`` and ``-q`` are the same
+attitude and a source may flip between them. In the fallback case ``q_i =
+qk_i`` of the newest slot.
+
+Interface assumption on the event link
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Interpolation needs sample ``k + 1`` before the event. No attitude source can
+deliver that sample before an event of the same millisecond is detected, so
+the requirement falls on the event source: an event with period ``E`` is
+presented only after the last word of the sample with period ``E + 1`` has
+been accepted, plus 512 cycles. The event filter upstream holds events for
+just over 1 ms to meet this. An event that breaks the rule is still solved,
+with ``att_fallback`` set.
+
+Line of sight
+-------------
+
+Registers (see the interface description): ``CENTER_COL`` and ``CENTER_ROW``
+(unsigned Q10.6 pixels), ``PIXEL_SCALE`` (unsigned, 2**-34 per pixel, the
+tangent of one pixel's angle), ``DISTORTION`` (Q1.22) and ``HEIGHT_SCALE``
+(unsigned, 8 m units per height-map step).
+
+::
+
+   dc  = {column, 6'b0} - CENTER_COL                      (17-bit signed)
+   dr  = {row, 6'b0}    - CENTER_ROW
+   u   = sat24(asr(dc * PIXEL_SCALE, 18))                 (Q1.22)
+   v   = sat24(asr(dr * PIXEL_SCALE, 18))
+   r2  = sat24(asr(u*u + v*v, 22))
+   f   = sat24(ONE + asr(DISTORTION * r2, 22))
+   ud  = sat24(asr(u * f, 22))
+   vd  = sat24(asr(v * f, 22))
+
+The residual grid has 32 x 32 knots ``{dy[15:0], dx[15:0]}`` in Q1.22 units.
+With ``i = row[9:5]``, ``j = column[9:5]``, ``fr = row[4:0]``,
+``fc = column[4:0]``, ``i1 = min(i + 1, 31)`` and ``j1 = min(j + 1, 31)``,
+each of ``dx`` and ``dy`` is interpolated from knots ``K00 = (i, j)``,
+``K01 = (i, j1)``, ``K10 = (i1, j)`` and ``K11 = (i1, j1)``:
+
+::
+
+   a   = K00 + asr((K01 - K00) * fc, 5)
+   b   = K10 + asr((K11 - K10) * fc, 5)
+   res = a + asr((b - a) * fr, 5)
+
+Knot ``(i, j)`` is in bank ``{i[0], j[0]}`` (``u_knot_ee``, ``u_knot_eo``,
+``u_knot_oe``, ``u_knot_oo`` for 00, 01, 10, 11) at address
+``{i[4:1], j[4:1]}``, so the four neighbours are read together, one from each
+bank. At the last row or column the clamped neighbour is the same knot, read
+from the same bank.
+
+The line of sight in the camera frame is ``(x, y, ONE)`` with
+``x = sat24(ud + res_x)`` and ``y = sat24(vd + res_y)``.
+
+The height map has 64 x 32 cells of 8 bits. Cell ``{row[9:4], column[9:5]}``
+is in ``u_height_lo`` when ``row[9]`` is 0 and in ``u_height_hi`` when it is
+1, at address ``{row[8:4], column[9:5]}``. The height is
+``h = cell * HEIGHT_SCALE`` (16 bits, 8 m per LSB).
+
+Rotation
+--------
+
+From ``q = (q0, q1, q2, q3)`` with products ``pab = qa * qb``:
+
+::
+
+   R00 = sat24(ONE - asr(p22 + p33, 21))   R01 = sat24(asr(p12 - p03, 21))        R02 = sat24(asr(p13 + p02, 21))
+   R10 = sat24(asr(p12 + p03, 21))         R11 = sat24(ONE - asr(p11 + p33, 21))  R12 = sat24(asr(p23 - p01, 21))
+   R20 = sat24(asr(p13 - p02, 21))         R21 = sat24(asr(p23 + p01, 21))        R22 = sat24(ONE - asr(p11 + p22, 21))
+
+   dx = sat24(asr(R00*x + R01*y, 22) + R02)
+   dy = sat24(asr(R10*x + R11*y, 22) + R12)
+   dz = sat24(asr(R20*x + R21*y, 22) + R22)
+
+The camera's third component is ``ONE``, so the third column enters
+unscaled. The matrix needs nine products and is formed while the line of
+sight is computed; the matrix-vector product needs six more.
+
+Solver lane
+-----------
+
+A lane intersects the ray ``S + t d`` with the WGS84 ellipsoid raised by the
+cloud-top height, semi-axes ``A = a + h`` and about ``b + h``. Scaling ``z``
+by ``kz = (a + h) / (b + h)`` turns it into a sphere of radius ``A``, and the
+range is the smaller root of ``a2 t^2 + 2 B t + C = 0``. The lane has no
+divider. The square root of the discriminant comes from three Newton
+iterations (in Goldschmidt's form, which needs no reciprocal) seeded from a
+16-entry table, and ``1 / a2`` from two Newton iterations seeded with
+``2 - a2``.
+
+Inputs: ``d = (dx, dy, dz)`` from the rotation, ``h``, and the satellite
+position ``S = (SAT_X, SAT_Y, SAT_Z)``. All products are of two 24-bit words
+and are accumulated in 48 bits.
+
+::
+
+   kz   = sat24(KZ0 - asr(h * KZ1, 24))
+   dzs  = sat24(asr(dz * kz, 22))
+   Szs  = sat24(asr(SAT_Z * kz, 22))
+   A    = A0 + h
+   a2   = sat24(asr(dx*dx + dy*dy + dzs*dzs, 22))
+   e    = a2 - ONE
+   B    = sat24(asr(SAT_X*dx + SAT_Y*dy + Szs*dzs, 22))
+   Cn   = A*A - SAT_X*SAT_X - SAT_Y*SAT_Y - Szs*Szs           (exact, 48 bits)
+   Cn24 = sat24(asr(Cn, 22))
+   D    = B*B + Cn + e*Cn24                                   (exact, 48 bits)
+
+``D < 0`` sets ``off_earth``. ``0 <= D < 2**36`` sets ``limb``. For ``D <= 0``
+the square root ``sqrtD`` is 0. For ``D > 0``, choose the even ``n`` (from
+-26 to 20) for which ``M = floor(D * 2**n)`` lies in ``[2**20, 2**22)``, so
+that ``M`` is a Q0.22 fraction in ``[0.25, 1)``. Then:
+
+::
+
+   y0   = SEED[M[21:18]]                                      (Q2.21)
+   x    = sat24(asr(M * y0, 21))                              (Q1.22)
+   g    = y0                                                  (y0 / 2 as Q1.22)
+   repeat three times:
+      r = sat24(asr(2**43 - x*g, 22))
+      x = sat24(x + asr(x * r, 22))
+      g = sat24(g + asr(g * r, 22))
+   k     = 11 + n / 2
+   sqrtD = sat24(asr(x, k))   if k >= 0,   sat24(x * 2**-k)   if k < 0
+
+The last update of ``g`` is not needed and may be left out.
+
+========  =======  =======  =======  =======  =======  =======
+index     4        5        6        7        8        9
+========  =======  =======  =======  =======  =======  =======
+SEED      3954428  3576914  3290283  3063087  2877269  2721624
+========  =======  =======  =======  =======  =======  =======
+
+========  =======  =======  =======  =======  =======  =======
+index     10       11       12       13       14       15
+========  =======  =======  =======  =======  =======  =======
+SEED      2588781  2473666  2372657  2283090  2202956  2130709
+========  =======  =======  =======  =======  =======  =======
+
+``SEED[i] = round(2**21 / sqrt((i + 0.5) / 16))``. Indices 0 to 3 never occur.
+
+The reciprocal of ``a2``, the range and the surface point follow:
+
+::
+
+   r0  = 2*ONE - a2
+   w0  = sat24(asr(2**45 - a2*r0, 22))
+   r1  = sat24(asr(r0 * w0, 22))
+   w1  = sat24(asr(2**45 - a2*r1, 22))
+   r   = sat24(asr(r1 * w1, 22))
+   t   = sat24(asr(-(B*r) - sqrtD*r, 22))
+   Px  = sat24(SAT_X + asr(t * dx, 22))
+   Py  = sat24(SAT_Y + asr(t * dy, 22))
+   Pz  = sat24(SAT_Z + asr(t * dz, 22))
+   kz2 = sat24(asr(kz * kz, 22))
+   g2  = sat24(asr(kz2 * KC, 22))
+   Zl  = sat24(asr(Pz * g2, 22))
+
+The lane hands ``Px``, ``Py``, ``Zl``, ``off_earth`` and ``limb`` to the
+CORDIC pair. ``Zl`` carries the CORDIC gain and the ellipsoid's ``kz**2``, so
+the second CORDIC gives geodetic latitude directly.
+
+Program
+~~~~~~~
+
+The lane runs the sequence above on one two-stage 24 x 24 multiply-accumulate
+with a 48-bit accumulator. A result is written back at the end of the second
+stage, so an operation that needs it issues two cycles later, while
+independent products can issue every cycle. The lane's cycle-by-cycle
+program, its register use and the overlap of neighbouring events are in the
+section "Solver lane program" below, kept with the RTL that runs it.
+
+CORDIC pair
+-----------
+
+Both CORDICs work in vectoring mode on 28-bit ``x`` and ``y`` and a 24-bit
+angle ``z`` that wraps modulo ``2**24``. Rotation ``i`` (0 to 21) is:
+
+::
+
+   if y >= 0:  x, y, z = x + asr(y, i), y - asr(x, i), z + ATAN[i]
+   else:       x, y, z = x - asr(y, i), y + asr(x, i), z - ATAN[i]
+
+``ATAN[i] = round(atan(2**-i) * 2**23 / pi)``:
+2097152, 1238021, 654136, 332050, 166669, 83416, 41718, 20860, 10430, 5215,
+2608, 1304, 652, 326, 163, 81, 41, 20, 10, 5, 3, 1.
+
+The first CORDIC starts from ``x = 4*Px``, ``y = 4*Py``, ``z = 0`` when
+``Px >= 0``, and from ``x = -4*Px``, ``y = -4*Py``, ``z = -2**23`` otherwise.
+Its final ``z`` is the longitude. The second starts from the first's final
+``x``, ``y = 4*Zl`` and ``z = 0``, and its final ``z`` is the geodetic
+latitude. Two rotations are done in each pipeline stage with fixed shifts.
+
+When ``off_earth`` is set, the result carries latitude and longitude 0.
+
+Error budget
+------------
+
+The fixed-point chain is held against double-precision geometry (the same
+raised ellipsoid, exact trigonometry) by the testbench's geometry run, which
+solves each of its events both ways and prints the largest difference on the
+ground in metres. The dominant terms are the 2**-22 direction quantum, which
+gives 8.6 m at a range of 36,000 km, the 8 m position quantum, and the
+truncation of ``B`` to whole units, which the range amplifies by up to
+``1 + R / A`` (about 7) near the sub-satellite point, mostly along the ray.
+The measured figure is recorded in the README with the run that made it.
+
+Resets
+------
+
+Each clock domain has its own reset pin, active low, asserted asynchronously
+and released through a two-flop synchronizer.
+
+=================  ============================================================
+reset              effect
+=================  ============================================================
+``rst_core_n``     clears the event buffer, every event in flight, the result
+                   buffer, the attitude store's valid bits, newest period and
+                   dropped count, the configuration registers (to their reset
+                   values) and the core side of the register port. The
+                   tables and the memories keep their contents. ``ev_ready``,
+                   ``att_ready`` and ``res_valid`` are low while it is
+                   asserted and until the synchronizer releases.
+``rst_reg_n``      clears the ``clk_reg`` side of the register port and the
+                   core side of the handshake. ``reg_ack`` is low. Events,
+                   samples and configuration go on undisturbed.
+=================  ============================================================
+
+The register-port handshake spans both domains, so its state on each side is
+cleared while either reset is asserted. An access in progress is then dropped
+or completed whole, never written in part: memory inputs come from flops
+without asynchronous reset, and the logic that drives them is reset
+synchronously, after the synchronizer, so chip select is removed on a clock
+edge before any source of address or data changes. The crossing's address and
+data registers have no reset and hold still until ``clk_core`` has seen the
+reset.
+
+Each reset must be held low for at least 160 ns (four ``clk_reg`` periods)
+with both clocks running. That covers the two-flop synchronizers of both
+domains and the release of the other side's handshake. A request held on
+``reg_req`` across a reset is taken as a new request once both resets have
+ended. The first transfer on each link is accepted in the first cycle after
+the block's synchronizer has released, which is the third ``clk_core`` edge
+after ``rst_core_n`` rises.
+
+In scan mode (``scan_mode`` high) every internal reset comes straight from its
+pin, so the testers control it.
+
+Clocks and test
+---------------
+
+``clk_core`` (80 MHz) drives everything but the ``clk_reg`` side of the
+register port (25 MHz, asynchronous). Clock gating is by unit and by pipeline
+stage through ``kgeo_clock_gate`` (``sky130_fd_sc_hd__sdlclkp``), whose test
+enable is ``scan_en``. Every register is a scan register after layout: eight
+chains, chain 0 on ``clk_reg`` and chains 1 to 7 shared evenly on
+``clk_core``. No chain ends on a synchronizer's first stage. In the RTL the
+scan outputs are tied low and the chains are stitched by the layout scripts.
+The ``shift`` mode runs both clocks at 20 MHz with ``scan_en`` and
+``scan_mode`` high.
+
+Module boundaries
+-----------------
+
+Every module runs on ``clk_core`` unless marked, takes ``clk``, ``rst_n``
+(the synchronized core reset, asserted asynchronously) and ``scan_en`` (the
+test enable of its clock gates), and names its ports as below. A pulse is
+high for one cycle. Fields that travel with a pulse are valid in that cycle
+only. Data registers carry no reset; valid bits, counters and state do.
+
+``kgeo_event_buffer``
+  ``ev_valid``, ``ev_ready``, ``ev_data[63:0]`` (the link); ``head_valid``,
+  ``head_data[63:0]``, ``pop`` (the dispatcher pops the head when it issues).
+
+``kgeo_dispatch`` (parameter ``LANES``, holds the lanes)
+  ``head_valid`` in, ``issue`` out (pulse, also pops the event buffer);
+  ``rot_valid`` (pulse at issue + 26), ``rot_dx``, ``rot_dy``, ``rot_dz``
+  ``[23:0]``, ``rot_h[15:0]``, ``rot_tag[31:0]``, ``rot_amp[11:0]``,
+  ``rot_status[1:0]`` in; ``sat_x``, ``sat_y``, ``sat_z`` ``[23:0]`` in;
+  ``cor_valid`` (pulse), ``cor_px``, ``cor_py``, ``cor_zl`` ``[23:0]``,
+  ``cor_tag``, ``cor_amp``, ``cor_status[3:0]`` out; ``result_pop`` in (a
+  result left the block); ``busy`` out (an event is between issue and the
+  result link).
+
+``kgeo_solver_lane``
+  ``start`` (pulse, only while ``ready``), ``dx``, ``dy``, ``dz`` ``[23:0]``,
+  ``h[15:0]``, ``sat_x``, ``sat_y``, ``sat_z`` in; ``ready`` out; ``done``
+  (pulse at start + ``LANE_LATENCY``), ``px``, ``py``, ``zl`` ``[23:0]``,
+  ``off_earth``, ``limb`` out.
+
+``kgeo_cordic_pair``
+  ``in_valid`` (pulse), ``px``, ``py``, ``zl``, ``tag``, ``amp``,
+  ``status[3:0]`` in; ``out_valid`` (pulse at in + ``CORDIC_LATENCY``),
+  ``lat[23:0]``, ``lon[23:0]``, ``out_tag``, ``out_amp``, ``out_status`` out.
+
+``kgeo_result_buffer``
+  ``in_valid`` (pulse), ``tag``, ``lat``, ``lon``, ``amp``, ``status`` in;
+  ``res_valid``, ``res_ready``, ``res_data[95:0]`` (the link); ``pop`` out
+  (pulse when a result is taken). It zeroes latitude and longitude when
+  ``status[3]`` is set.
+
+``kgeo_attitude_store``
+  the attitude link; ``issue``, ``tag[31:0]``, ``amp[11:0]`` in (from the
+  event at issue); ``q_valid`` (pulse at issue + 12), ``q0`` to ``q3``
+  ``[23:0]``, ``q_status[1:0]``, ``q_tag``, ``q_amp`` out; ``align0`` to
+  ``align3`` ``[31:0]`` in; the window ``win_req`` (held until ``win_ack``),
+  ``win_slot[7:0]``, ``win_word[1:0]`` in, ``win_ack`` (pulse),
+  ``win_rdata[31:0]`` out; ``held``, ``newest_tag[31:0]``,
+  ``dropped[15:0]`` out; ``rst_sync_n`` in (the synchronous reset of the
+  memory write path). It holds ``u_att_even`` and ``u_att_odd``.
+
+``kgeo_line_of_sight``
+  ``issue``, ``row[9:0]``, ``column[9:0]`` in; ``los_valid`` (pulse at
+  issue + 14), ``x``, ``y`` ``[23:0]``, ``h[15:0]`` out; ``center_col``,
+  ``center_row`` ``[15:0]``, ``pixel_scale[23:0]``, ``distortion[23:0]``,
+  ``height_scale[7:0]`` in; the table port ``tbl_req`` (held until
+  ``tbl_ack``), ``tbl_we``, ``tbl_addr[11:0]`` (0x400 to 0xFFF),
+  ``tbl_wdata[31:0]`` in, ``tbl_ack`` (pulse), ``tbl_rdata[31:0]`` out;
+  ``rst_sync_n`` in. It holds the four knot banks and the two height
+  memories.
+
+``kgeo_rotation``
+  ``q_valid``, ``q0`` to ``q3``, ``q_status``, ``q_tag``, ``q_amp`` in;
+  ``los_valid``, ``x``, ``y``, ``h`` in; ``rot_valid`` (pulse at issue + 26),
+  ``dx``, ``dy``, ``dz``, ``h``, ``tag``, ``amp``, ``status[1:0]`` out.
+
+``kgeo_register_port``
+  ``clk_reg`` side: the register port pins, with its own reset. Core side:
+  ``cfg_req`` (held until ``cfg_ack``), ``cfg_we``, ``cfg_addr[11:0]``,
+  ``cfg_wdata[31:0]`` out, stable while ``cfg_req`` is high; ``cfg_ack``
+  (pulse) and ``cfg_rdata[31:0]`` in.
+
+``kgeo_config``
+  the core side of the register port; the registers of the map; the
+  constants out; ``tbl_*`` to the line of sight; ``win_*`` to the attitude
+  store; the status inputs.
+
+Wrappers: ``kgeo_sram_32x512``, ``kgeo_sram_32x256``, ``kgeo_sram_8x1024``
+(port 0 only: ``cs``, ``we``, ``addr``, ``wdata`` registered inside the
+wrapper by flops without asynchronous reset, ``cs`` and ``we`` cleared by
+``rst_sync_n`` on a clock edge; ``rdata`` captured by a register next to the
+macro, so a read requested in cycle ``c`` returns its word in cycle ``c + 3``;
+port 1 deselected and tied);
+``kgeo_clock_gate`` (``clk``, ``enable``, ``test_enable``, ``gated_clk``);
+``kgeo_sync`` (two-flop synchronizer); ``kgeo_reset_sync`` (asynchronous
+assertion, two-flop release, bypassed in scan mode).

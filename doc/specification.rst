@@ -34,18 +34,18 @@ same computation, so the hardware may reorder exact sums freely.
 Units
 -----
 
-==========================  =============================================
-quantity                    unit
-==========================  =============================================
-Earth-fixed position        24-bit integer, 8 m per LSB (spans +-67,108 km)
-range along the ray         24-bit integer, 8 m per LSB
-direction, focal plane      Q1.22 (24 bits)
-attitude on the link        Q1.30 (32 bits)
-attitude in the data path   Q1.22 (24 bits)
-angle (latitude, longitude) 24 bits, pi / 2**23 rad per LSB (180 deg = 2**23)
-time tag                    32-bit unsigned, 1/1024 ms per LSB
-cloud-top height            16-bit unsigned, 8 m per LSB
-==========================  =============================================
+=============================  ================================================
+quantity                       unit
+=============================  ================================================
+Earth-fixed position           24-bit integer, 8 m per LSB (+-67,108 km)
+range along the ray            24-bit integer, 8 m per LSB
+direction, focal plane         Q1.22 (24 bits)
+attitude on the link           Q1.30 (32 bits)
+attitude in the data path      Q1.22 (24 bits)
+angle (latitude, longitude)    24 bits, pi / 2**23 rad per LSB (180 deg = 2**23)
+time tag                       32-bit unsigned, 1/1024 ms per LSB
+cloud-top height               16-bit unsigned, 8 m per LSB
+=============================  ================================================
 
 The geostationary radius (42,164 km, 5,270,521 LSB) fits with headroom at
 every sub-satellite longitude, so the satellite position never saturates.
@@ -70,17 +70,17 @@ The event word is ``{time_tag[31:0], row[9:0], column[9:0], amplitude[11:0]}``,
 most significant first. The result record is
 ``{time_tag[31:0], latitude[23:0], longitude[23:0], amplitude[11:0], status[3:0]}``.
 
-========  ===============  ===================================================
-bit       name             set when
-========  ===============  ===================================================
-3         ``off_earth``    the ray misses the raised ellipsoid; latitude and
-                           longitude are then 0
-2         ``limb``         the ray meets the surface within grazing range
-                           (``0 <= D < 2**36``, see the solver lane)
-1         ``att_none``     no attitude sample is held; the identity is used
-0         ``att_fallback`` the bracketing pair was not usable; the newest
-                           sample is used without interpolation
-========  ===============  ===================================================
+========  ================  ==================================================
+bit       name              set when
+========  ================  ==================================================
+3         ``off_earth``     the ray misses the raised ellipsoid; latitude and
+                            longitude are then 0
+2         ``limb``          the ray meets the surface within grazing range
+                            (``0 <= D < 2**36``, see the solver lane)
+1         ``att_none``      no attitude sample is held; the identity is used
+0         ``att_fallback``  the bracketing pair was not usable; the newest
+                            sample is used without interpolation
+========  ================  ==================================================
 
 ``att_none`` always comes with ``att_fallback``.
 
@@ -92,20 +92,20 @@ number of lanes alone sets the throughput. The front end has a fixed
 latency, counted from the cycle in which the dispatcher issues an event from
 the event buffer (cycle 0).
 
-=============================  =========================  =====================
-stage                          output valid at cycle       module
-=============================  =========================  =====================
-event buffer                   accepted event at the head  ``kgeo_event_buffer``
-                               one cycle after acceptance
-issue                          0                           ``kgeo_dispatch``
-attitude lookup                12                          ``kgeo_attitude_store``
-line of sight and height       14                          ``kgeo_line_of_sight``
-rotation                       26                          ``kgeo_rotation``
-lane start                     28 when a lane is free      ``kgeo_dispatch``
-lane result                    start + ``LANE_LATENCY``    ``kgeo_solver_lane``
-CORDIC pair                    + ``CORDIC_LATENCY``        ``kgeo_cordic_pair``
-result buffer                  + 2 (``res_valid``)         ``kgeo_result_buffer``
-=============================  =========================  =====================
+========================  ===========================  =========================
+stage                     output valid at cycle        module
+========================  ===========================  =========================
+event buffer              head, one cycle after        ``kgeo_event_buffer``
+                          acceptance
+issue                     0                            ``kgeo_dispatch``
+attitude lookup           12                           ``kgeo_attitude_store``
+line of sight and height  14                           ``kgeo_line_of_sight``
+rotation                  26                           ``kgeo_rotation``
+lane start                28 when a lane is free       ``kgeo_dispatch``
+lane result               start + ``LANE_LATENCY``     ``kgeo_solver_lane``
+CORDIC pair               + ``CORDIC_LATENCY``         ``kgeo_cordic_pair``
+result buffer             + 2 (``res_valid``)          ``kgeo_result_buffer``
+========================  ===========================  =========================
 
 ``LANE_LATENCY`` is at most 48 cycles and a lane starts a new event 40 cycles
 after its previous start. ``CORDIC_LATENCY`` is at most 26. The latency from
@@ -324,11 +324,13 @@ and are accumulated in 48 bits.
    a2   = sat24(asr(dx*dx + dy*dy + dzs*dzs, 22))
    e    = a2 - ONE
    B    = sat24(asr(SAT_X*dx + SAT_Y*dy + Szs*dzs, 22))
-   Cn   = A*A - SAT_X*SAT_X - SAT_Y*SAT_Y - Szs*Szs           (exact, 48 bits)
+   Cn   = A*A - SAT_X*SAT_X - SAT_Y*SAT_Y - Szs*Szs           (48 bits)
    Cn24 = sat24(asr(Cn, 22))
-   D    = B*B + Cn + e*Cn24                                   (exact, 48 bits)
+   D    = B*B + Cn + e*Cn24                                   (48 bits)
 
-``D < 0`` sets ``off_earth``. ``0 <= D < 2**36`` sets ``limb``. For ``D <= 0``
+``Cn`` and ``D`` are 48-bit two's complement words, the width of the
+accumulator, so their sums wrap modulo ``2**48``. Satellite positions within
+the block's range never reach the wrap. ``D < 0`` sets ``off_earth``. ``0 <= D < 2**36`` sets ``limb``. For ``D <= 0``
 the square root ``sqrtD`` is 0. For ``D > 0``, choose the even ``n`` (from
 -26 to 20) for which ``M = floor(D * 2**n)`` lies in ``[2**20, 2**22)``, so
 that ``M`` is a Q0.22 fraction in ``[0.25, 1)``. Then:
@@ -365,7 +367,7 @@ The reciprocal of ``a2``, the range and the surface point follow:
 
 ::
 
-   r0  = 2*ONE - a2
+   r0  = 2*ONE - a2                                           (24-bit word)
    w0  = sat24(asr(2**45 - a2*r0, 22))
    r1  = sat24(asr(r0 * w0, 22))
    w1  = sat24(asr(2**45 - a2*r1, 22))
@@ -378,6 +380,7 @@ The reciprocal of ``a2``, the range and the surface point follow:
    g2  = sat24(asr(kz2 * KC, 22))
    Zl  = sat24(asr(Pz * g2, 22))
 
+``r0`` wraps to ``-2**23`` for ``a2 = 0``, which only a zero direction gives.
 The lane hands ``Px``, ``Py``, ``Zl``, ``off_earth`` and ``limb`` to the
 CORDIC pair. ``Zl`` carries the CORDIC gain and the ellipsoid's ``kz**2``, so
 the second CORDIC gives geodetic latitude directly.
@@ -566,3 +569,125 @@ port 1 deselected and tied);
 ``kgeo_clock_gate`` (``clk``, ``enable``, ``test_enable``, ``gated_clk``);
 ``kgeo_sync`` (two-flop synchronizer); ``kgeo_reset_sync`` (asynchronous
 assertion, two-flop release, bypassed in scan mode).
+
+Solver lane program
+-------------------
+
+A lane runs one fixed program of 44 cycles, so ``LANE_LATENCY`` is 44. The
+start pulse is cycle 0, in which the lane captures ``dx``, ``dy``, ``dz``,
+``h``, the satellite position and ``A = A0 + h``. A product issued in cycle
+``c`` is added in cycle ``c + 1`` and written back at the end of that cycle,
+so an operation that reads it issues in ``c + 2`` or later. A chain of
+products that feeds one sum issues in consecutive cycles, and a shift in the
+table marks the cycle whose sum is written back. ``done`` is high in cycle 44
+with ``px``, ``py``, ``zl``, ``off_earth`` and ``limb``.
+
+The accumulate column says what the product is added to: 0, the running sum
+of the previous cycle, or a preloaded term. A product marked "minus" is
+subtracted. The preloaded terms turn the specification's forms into one exact
+sum each, for example ``x + asr(x*r, 22) = asr(x*2**22 + x*r, 22)`` and
+``KZ0 - asr(h*KZ1, 24) = asr((KZ0 + 1)*2**24 - 1 - h*KZ1, 24)``.
+
+=====  ==================  ========================  ===================  =====  ======
+cycle  operation           product                   accumulate           shift  to
+=====  ==================  ========================  ===================  =====  ======
+0      start               inputs captured
+1      kz                  minus h * KZ1             (KZ0+1)*2**24 - 1    24     V0
+3      dzs                 dz * kz                   0                    22     V1
+4      Szs                 SAT_Z * kz                0                    22     V2
+5      B                   SAT_X * dx                0
+6                          Szs * dzs                 sum
+7                          SAT_Y * dy                sum                  22     V3
+8      a2                  dx * dx                   0
+9                          dzs * dzs                 sum
+10                         dy * dy                   sum                  22     V1
+11     Cn                  A * A                     0
+12                         minus SAT_X * SAT_X       sum
+13                         minus SAT_Y * SAT_Y       sum
+14     Cn24                minus Szs * Szs           sum                  22     V2
+15     D                   B * B                     sum
+16                         e * Cn24                  sum
+17     w0                  minus a2 * r0             2**45                22     V2
+19     x (seed)            y0 * M                    0                    21     V2
+20     r1                  w0 * r0                   0                    22     V4
+21     step 1, r           minus y0 * x              2**43                22     V1
+22     w1                  minus a2 * r1             2**45                22     V2
+23     step 1, x           x * r                     x * 2**22            22     V1
+24     step 1, g           y0 * r                    y0 * 2**22           22     V2
+25     r (1 / a2)          r1 * w1                   0                    22     V4
+26     step 2, r           minus x * g               2**43                22     V0
+27     kz2                 kz * kz                   0                    22     V1
+28     step 2, x           x * r                     x * 2**22            22     V0
+29     step 2, g           g * r                     g * 2**22            22     V1
+30     g2                  kz2 * KC                  0                    22     V1
+31     step 3, r           minus x * g               2**43                22     V2
+33     step 3, x           x * r                     x * 2**22            22     V0
+35     t                   minus B * r               0
+36                         minus sqrtD * r           sum                  22     V0
+38     Pz                  dz * t                    SAT_Z * 2**22        22     V2
+39     Px                  dx * t                    SAT_X * 2**22        22     ``px``
+40     Py                  dy * t                    SAT_Y * 2**22        22     ``py``
+42     Zl                  Pz * g2                   0                    22     ``zl``
+=====  ==================  ========================  ===================  =====  ======
+
+Three steps use small logic of their own beside the multiply-accumulate:
+
+* Cycle 12 forms ``e = a2 - ONE`` and ``r0 = 2*ONE - a2`` from V1.
+* Cycle 18 reads ``D`` from the accumulator. It sets ``off_earth`` for
+  ``D < 0`` and ``limb`` for ``0 <= D < 2**36``. For ``D > 0`` it finds the
+  highest pair of bits ``{D[2j+1], D[2j]}`` that is not zero (``j`` from 0 to
+  23), which gives ``n = 20 - 2j``, ``k = 21 - j`` and ``M = D[2j+1 -: 22]``
+  with zeros below bit 0, and looks up ``y0 = SEED[M[21:18]]``.
+* Cycle 35 forms ``sqrtD`` from ``x`` in V0 by the shift ``k``, or 0 when
+  ``D <= 0``.
+
+``r0`` is a 24-bit word, so for ``a2 = 0`` it wraps to ``-2**23``. Only a
+zero direction gives that ``a2``.
+
+Register use
+~~~~~~~~~~~~
+
+The lane has one set of registers. Besides the captured inputs, the
+accumulator and the product, it holds five work registers and a few side
+registers. A value can be read from the cycle given until the last cycle
+given.
+
+========  =========================================================================
+register  contents, readable in cycles
+========  =========================================================================
+V0        kz 3 to 27, r of step 2 28 to 29, x of step 2 30 to 33, x of step 3 35,
+          t 38 to 40
+V1        dzs 5 to 9, a2 12 to 22, r of step 1 23 to 24, x of step 1 25 to 28,
+          kz2 29 to 30, g of step 2 31, g2 32 to 42
+V2        Szs 6 to 14, Cn24 16, w0 19 to 20, x (seed) 21 to 23, w1 24 to 25,
+          g of step 1 26 to 29, r of step 3 33, Pz 40 to 42
+V3        B 9 to 35
+V4        r1 22 to 25, r 27 to 36
+inputs    dx, dy, dz, SAT_X, SAT_Y, SAT_Z, h and A, 1 to 40
+side      e and r0 13 to 20, M and y0 19 to 24, k and the flags 19 to 44,
+          sqrtD 36
+outputs   ``px`` 40 to 44, ``py`` 41 to 44, ``zl`` 43 to 44
+========  =========================================================================
+
+Overlap of two events
+~~~~~~~~~~~~~~~~~~~~~
+
+The program issues 36 products, and cycles 0, 2, 18, 32, 34, 37, 41 and 43
+issue none. When event ``n + 1`` starts exactly 40 cycles after event ``n``,
+cycles 40 to 43 of event ``n`` are cycles 0 to 3 of event ``n + 1``. Event
+``n`` issues in 40 and 42, where event ``n + 1`` issues nothing, and event
+``n + 1`` issues in 1 and 3, where event ``n`` issues nothing, so no
+multiply or add slot is shared. No register needs a second copy either. Event
+``n`` reads its inputs for the last time in cycle 40, in the same cycle that
+event ``n + 1`` captures its own at the clock edge that ends it. Event ``n``
+reads V0 to V4 for the last time in cycle 42, and event ``n + 1`` writes its
+first work register at the end of that cycle. The side registers and the
+flags are written between cycles 12 and 35, long after ``done`` of the
+previous event.
+
+``ready`` is high when no event is still issuing (every event in flight has
+reached cycle 43) or when the only event in flight is in its cycle 40. A start
+in cycle 41 would issue kz in the slot of Zl, so ``ready`` stays low until Zl
+has issued. The lane therefore takes a new event every 40 cycles under load
+and at once when idle. Two events at most are in flight, and each has its own
+cycle counter.

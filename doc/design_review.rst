@@ -1,0 +1,149 @@
+Kosciusko-GEO design review
+===========================
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and who read only the requirements and the plan. Each worked concrete
+cases through the plan and reported only faults that it could show. A second
+reading of the plan raised five more cases. The table keeps every finding with
+its fix and the test or run that covers it. A later change to the
+architecture is reviewed the same way and added here.
+
+Findings of the plan review
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 32 8 30 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - With both ports of every memory in use, each macro needs 60 um
+       channels on all sides. The rows and channels leave a north band of 127
+       to 187 um for 0.45 mm2 of cells (over 100% local density), and the row
+       is wider than the core.
+     - serious
+     - Port 0 only, port 1 tied at the macro. Two rows face a central street
+       (upper R0, lower MX) with 40 um channels and an 80 um west strip, each
+       region planned at 65% density or less.
+     - floorplan check in CI, placement density and congestion (runs/)
+   * - 2
+     - Three events accepted back to back with ``res_ready`` high. The third
+       is valid at cycle 137, and an eight-event burst reaches about 220.
+     - serious
+     - Back-pressure counts every internal ready. The 110-cycle bound holds
+       for events offered at the block's rate, and the queued case is
+       specified rather than throttled.
+     - workload run (``latency_cycles``), burst run (105 cycles plus 20 per
+       event ahead)
+   * - 3
+     - At 5 m per bit a 24-bit word spans +-41,943 km. A satellite within
+       5.9 deg of 0, 90E, 180 or 90W overflows its position.
+     - serious
+     - 8 m per bit (+-67,108 km).
+     - geometry run at 0, 90E, 180 and 90W
+   * - 4
+     - With the ring full, an event between N and N+1 pairs slot N with a
+       sample 255 periods old. After a 300 ms stop only 43 slots are invalid.
+     - serious
+     - Newest full period, a valid bit per slot and a modular pair test
+       (``1 <= N - E <= 254``).
+     - attitude run (gap, stopped and late stream)
+   * - 5
+     - ``rst_core_n`` falls 0.2 ns before an edge during a knot write.
+       Asynchronously cleared flops move the macro's inputs inside its setup
+       window.
+     - serious
+     - Memory inputs from flops without asynchronous reset, chip select and
+       write enable cleared synchronously.
+     - reset_both run (table write cut by reset)
+   * - 6
+     - 19 products in 6 cycles need about 10 multipliers, against 4,000
+       cells.
+     - minor
+     - The matrix is formed during the line of sight, then 6 products follow
+       in 12 cycles.
+     - workload latency figure, first synthesis count
+   * - 7
+     - Port 0 of the attitude memories has register reads but no address.
+     - minor
+     - Slot-select window at 0x020 to 0x024.
+     - tables run (window during traffic)
+   * - 8
+     - Three Newton steps leave about 5 of 20 dependent operations for the
+       rest. A 41-cycle lane gives 20.5 cycles per event.
+     - serious
+     - Lane program written cycle by cycle in the specification, with two
+       neighbouring events overlapped in the multiply-accumulate (II of 40).
+     - workload run (``cycles_per_event``)
+
+Cases from a second reading of the plan
+---------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 32 8 30 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 9
+     - One sample with tag bit 30 wrongly set becomes the newest, and every
+       good sample after it is dropped for 1,049 s. A 36-minute outage does
+       the same.
+     - serious
+     - After three rejected on-grid samples in a row, each 1024 ticks after
+       the previous, the store restarts from the third.
+     - attitude run (wrong tag, long outage)
+   * - 10
+     - q and -q are one attitude. Near 90E a source flips sign between
+       samples, and interpolation at w = 512 gives a nearly zero quaternion
+       with no status bit.
+     - serious
+     - The second sample of the pair is negated when the reduced dot product
+       is negative. Either sign is accepted on the link.
+     - attitude run (sign flip near 90E)
+   * - 11
+     - The configuration unit's registers clear at slightly different times
+       when a reset lands next to an edge. The input flops take a partly
+       cleared address and the write enable, so a wrong word is written.
+     - serious
+     - All logic that feeds memory inputs is reset synchronously, so chip
+       select falls on an edge first. The crossing's address and data
+       registers have no reset and hold still until ``clk_core`` has seen the
+       reset.
+     - reset_both run, crossing check of the register port
+   * - 12
+     - After a gap, the sample written into slot 242 is half written when an
+       event of period 754 reads it as valid.
+     - serious
+     - The target's and the missed slots' valid bits are cleared before the
+       first word. The target's bit and the newest period are set after the
+       fourth, and a lookup is indivisible.
+     - attitude run (lookup during a write after a gap)
+   * - 13
+     - An event 0.1 ms after sample k reaches the block 0.85 ms before sample
+       k+1 exists, so no attitude source can meet the plan's assumption on the
+       attitude link.
+     - serious
+     - The assumption moves to the event link. An event of period E is
+       presented only after sample E+1 plus 512 cycles, so the event source
+       holds events for just over 1 ms.
+     - attitude run (early event gives ``att_fallback``), integration notes
+
+Checked and found sound
+-----------------------
+
+The review found these sound: the pin counts (199 north, 101 west), the
+64-bit event word, the attitude addressing and its wrap from slot 255 to 0,
+the knot banking with the edge clamp, the register map sizes, the release
+order of the two resets on the register port, the port budgets after
+uncertainty, the lane's multiply-accumulate in two stages at the slow corner,
+two CORDIC rotations per stage, and static IR drop with met5 fed from both
+ends. The 0.6 ns reserve for the kit update could not be judged without
+Liberty figures.

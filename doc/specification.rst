@@ -542,12 +542,15 @@ only. Data registers carry no reset; valid bits, counters and state do.
   ``tbl_ack``), ``tbl_we``, ``tbl_addr[11:0]`` (0x400 to 0xFFF),
   ``tbl_wdata[31:0]`` in, ``tbl_ack`` (pulse), ``tbl_rdata[31:0]`` out;
   ``rst_sync_n`` in. It holds the four knot banks and the two height
-  memories.
+  memories. ``tbl_we``, ``tbl_addr`` and ``tbl_wdata`` are held while
+  ``tbl_req`` is high, and a request still high in the cycle after
+  ``tbl_ack`` is taken as a new access.
 
 ``kgeo_rotation``
   ``q_valid``, ``q0`` to ``q3``, ``q_status``, ``q_tag``, ``q_amp`` in;
   ``los_valid``, ``x``, ``y``, ``h`` in; ``rot_valid`` (pulse at issue + 26),
-  ``dx``, ``dy``, ``dz``, ``h``, ``tag``, ``amp``, ``status[1:0]`` out.
+  ``dx``, ``dy``, ``dz``, ``rot_h``, ``tag``, ``amp``, ``status[1:0]`` out.
+  It relies on ``los_valid`` two cycles after ``q_valid``.
 
 ``kgeo_register_port``
   ``clk_reg`` side: the register port pins, with its own reset. Core side:

@@ -58,7 +58,9 @@ performs the access in ``clk_core`` and raises ``reg_ack``, with ``reg_rdata``
 valid for a read. The master then lowers ``reg_req`` and the block lowers
 ``reg_ack``. The next request may be raised once ``reg_ack`` is low. An
 access takes at most 12 ``clk_reg`` cycles from ``reg_req`` to ``reg_ack``
-while events flow at the block's rate. Write data is ignored on reads, and
+while events flow at the block's rate. A request raised as a reset ends is
+counted from the cycle in which the port leaves reset, three ``clk_reg`` edges
+after the later of the two reset pins rises. Write data is ignored on reads, and
 ``reg_rdata`` is 0 after a write.
 
 Register map

@@ -553,7 +553,10 @@ only. Data registers carry no reset; valid bits, counters and state do.
   It relies on ``los_valid`` two cycles after ``q_valid``.
 
 ``kgeo_register_port``
-  ``clk_reg`` side: the register port pins, with its own reset. Core side:
+  ``clk_reg`` side: the register port pins and the handshake resets
+  (``handshake_reg_rst_n``, ``handshake_reg_rst_sync_n``, and
+  ``handshake_core_rst_sync_n`` for the core side), all made from both reset
+  pins. Core side:
   ``cfg_req`` (held until ``cfg_ack``), ``cfg_we``, ``cfg_addr[11:0]``,
   ``cfg_wdata[31:0]`` out, stable while ``cfg_req`` is high; ``cfg_ack``
   (pulse) and ``cfg_rdata[31:0]`` in.

@@ -49,6 +49,9 @@ cloud-top height               16-bit unsigned, 8 m per LSB
 
 The geostationary radius (42,164 km, 5,270,521 LSB) fits with headroom at
 every sub-satellite longitude, so the satellite position never saturates.
+The solver's intermediate ``Cn24`` saturates for a satellite beyond about
+47,900 km from the Earth's centre, which bounds the positions the block
+accepts.
 
 Fixed constants
 ~~~~~~~~~~~~~~~
@@ -76,8 +79,10 @@ bit       name              set when
 3         ``off_earth``     the ray misses the raised ellipsoid; latitude and
                             longitude are then 0
 2         ``limb``          the ray meets the surface within grazing range
-                            (``0 <= D < 2**36``, see the solver lane)
-1         ``att_none``      no attitude sample is held; the identity is used
+                            (``0 <= D < 2**36``, see the solver lane), and
+                            ``off_earth`` is clear
+1         ``att_none``      no usable attitude sample is held; the identity
+                            is used
 0         ``att_fallback``  the bracketing pair was not usable; the newest
                             sample is used without interpolation
 ========  ================  ==================================================
@@ -133,7 +138,9 @@ faster than the block's rate, with ``res_ready`` high, meets none and stays
 within 110 cycles. An event that queues behind others in the event buffer
 waits up to 40 / ``LANES`` cycles for each event ahead of it, so a full buffer
 adds up to 160 cycles with two lanes. The burst run of the testbench checks
-that bound as ``latency <= 105 + 20 * (events ahead)``.
+that bound as ``latency <= 105 + 20 * (events ahead)``, where the events
+ahead are those accepted earlier whose lane has not started when the event is
+accepted.
 
 Attitude store
 --------------
@@ -173,11 +180,14 @@ taken modulo ``2**22`` as signed 22-bit numbers.
 1. A tag with ``tag[9:0] != 0`` is off the grid: drop and count it.
 2. With no sample held, accept it.
 3. Otherwise, with ``delta = P - N``: accept it if ``delta >= 1``. Else it is
-   not newer than the newest: drop and count it, unless it is the third
-   rejected on-grid sample in a row whose tags each advance by exactly 1024
-   on the previous rejected one. That third sample is accepted as a restart,
-   and all valid bits are cleared first. Any accepted sample, and any
-   off-grid sample, ends such a run.
+   not newer than the newest: drop and count it. A dropped sample with
+   ``delta <= -256`` counts towards a restart. When three such samples come
+   in a row, each tag exactly 1024 after the previous one's, the third is
+   accepted as a restart and all valid bits are cleared first. A counted
+   sample that does not follow the previous counted one by exactly 1024
+   starts a new run of one. Every other sample (accepted, off the grid,
+   malformed, or dropped with ``-256 < delta <= 0``) ends the run, so a
+   replay of recent samples never throws the history away.
 4. Before the first word is written, clear the valid bits of every slot from
    ``N + 1`` to ``P`` (the target slot included), or of all slots if
    ``delta >= 256`` or on a restart.
@@ -199,15 +209,22 @@ Lookup
 For an event with tag ``T``, let ``E = T[31:10]``, ``k = E mod 256``,
 ``w = T[9:0]`` and ``d = N - E`` (signed 22-bit). The pair is usable when a
 sample is held, ``1 <= d <= 254``, and slots ``k`` and ``k + 1`` are both
-valid. The check and the eight reads of the pair are one indivisible
-operation: no sample write or valid-bit change falls between them.
+valid. Slot ``k + 1`` is taken modulo 256, so slot 255 pairs with slot 0.
+The check and the eight reads of the pair are one indivisible operation: no
+sample write or valid-bit change falls between them.
 
 * No sample held: the quaternion is ``(ONE, 0, 0, 0)`` and ``att_none`` and
   ``att_fallback`` are set.
-* Pair not usable: the newest sample (slot ``N mod 256``) is used with
-  ``w = 0`` and ``att_fallback`` is set. For a late event (``d <= 0``) the
-  newest sample is also the nearest. For an event in a gap or outside the
-  window it is the nearest sample that is known to be current.
+* Pair not usable and the newest slot (``N mod 256``) valid: the newest
+  sample is used with ``w = 0`` and ``att_fallback`` is set. For a late event
+  (``d <= 0``) the newest sample is also the nearest. For an event in a gap
+  or outside the window it is the nearest sample that is known to be
+  current.
+* Pair not usable and the newest slot not valid: this happens only while a
+  sample with ``P = N mod 256`` is being written over the newest one, after a
+  gap of 256 periods or a restart. The quaternion is ``(ONE, 0, 0, 0)`` and
+  ``att_none`` and ``att_fallback`` are set, so a half-written sample is
+  never used.
 * Pair usable: interpolate as below.
 
 With ``ck`` and ``cn`` the stored words of slots ``k`` and ``k + 1``:
@@ -231,8 +248,10 @@ Interpolation needs sample ``k + 1`` before the event. No attitude source can
 deliver that sample before an event of the same millisecond is detected, so
 the requirement falls on the event source: an event with period ``E`` is
 presented only after the last word of the sample with period ``E + 1`` has
-been accepted, plus 512 cycles. The event filter upstream holds events for
-just over 1 ms to meet this. An event that breaks the rule is still solved,
+been accepted, plus 512 cycles. With ``L`` the attitude source's delivery
+delay (from a sample's time to its last word on the link), the event source
+holds each event for at least ``1 ms + L + 6.4 us`` after its time tag. With
+``L = 50 us`` that is 1.057 ms. An event that breaks the rule is still solved,
 with ``att_fallback`` set.
 
 Line of sight
@@ -330,8 +349,13 @@ and are accumulated in 48 bits.
 
 ``Cn`` and ``D`` are 48-bit two's complement words, the width of the
 accumulator, so their sums wrap modulo ``2**48``. Satellite positions within
-the block's range never reach the wrap. ``D < 0`` sets ``off_earth``. ``0 <= D < 2**36`` sets ``limb``. For ``D <= 0``
-the square root ``sqrtD`` is 0. For ``D > 0``, choose the even ``n`` (from
+47,900 km of the Earth's centre never reach the wrap.
+
+``D < 0`` or ``B >= 0`` sets ``off_earth``. ``B >= 0`` means that the ray
+points away from the Earth, which a wrong attitude or alignment sign gives,
+and its only intersection lies behind the satellite. Otherwise
+``0 <= D < 2**36`` sets ``limb``. For ``D <= 0`` the square root ``sqrtD``
+is 0. For ``D > 0``, choose the even ``n`` (from
 -26 to 20) for which ``M = floor(D * 2**n)`` lies in ``[2**20, 2**22)``, so
 that ``M`` is a Q0.22 fraction in ``[0.25, 1)``. Then:
 
@@ -398,8 +422,9 @@ section "Solver lane program" below, kept with the RTL that runs it.
 CORDIC pair
 -----------
 
-Both CORDICs work in vectoring mode on 28-bit ``x`` and ``y`` and a 24-bit
-angle ``z`` that wraps modulo ``2**24``. Rotation ``i`` (0 to 21) is:
+Both CORDICs work in vectoring mode on a 28-bit ``x``, which is never
+negative and is held unsigned, a 28-bit signed ``y`` and a 24-bit angle ``z``
+that wraps modulo ``2**24``. Rotation ``i`` (0 to 21) is:
 
 ::
 
@@ -426,8 +451,14 @@ raised ellipsoid, exact trigonometry) by the testbench's geometry run, which
 solves each of its events both ways and prints the largest difference on the
 ground in metres. The dominant terms are the 2**-22 direction quantum, which
 gives 8.6 m at a range of 36,000 km, the 8 m position quantum, and the
-truncation of ``B`` to whole units, which the range amplifies by up to
-``1 + R / A`` (about 7) near the sub-satellite point, mostly along the ray.
+truncation of ``B`` to whole units. The range amplifies the last by
+``|B| / sqrtD - 1``, which is 5.6 at the sub-satellite point and grows
+towards the limb (about 8 at 36 deg latitude, 16 at 60 deg), so the ground
+error grows from a few tens of metres near the sub-satellite point to a few
+hundred metres beyond 70 deg. The CORDIC pair adds up to 13 LSB of
+latitude (about 30 m) near 80 deg and about 7 LSB elsewhere, from the floor
+of the first CORDIC's ``x`` at a small horizontal radius and from the rounded
+angle table.
 The measured figure is recorded in the README with the run that made it.
 
 Resets
@@ -517,6 +548,8 @@ only. Data registers carry no reset; valid bits, counters and state do.
   ``in_valid`` (pulse), ``px``, ``py``, ``zl``, ``tag``, ``amp``,
   ``status[3:0]`` in; ``out_valid`` (pulse at in + ``CORDIC_LATENCY``),
   ``lat[23:0]``, ``lon[23:0]``, ``out_tag``, ``out_amp``, ``out_status`` out.
+  ``in_valid`` pulses come at least 6 cycles apart (the lanes give 10 or
+  more).
 
 ``kgeo_result_buffer``
   ``in_valid`` (pulse), ``tag``, ``lat``, ``lon``, ``amp``, ``status`` in;
@@ -639,8 +672,9 @@ cycle  operation           product                   accumulate           shift 
 Three steps use small logic of their own beside the multiply-accumulate:
 
 * Cycle 12 forms ``e = a2 - ONE`` and ``r0 = 2*ONE - a2`` from V1.
-* Cycle 18 reads ``D`` from the accumulator. It sets ``off_earth`` for
-  ``D < 0`` and ``limb`` for ``0 <= D < 2**36``. For ``D > 0`` it finds the
+* Cycle 18 reads ``D`` from the accumulator and ``B`` from V3. It sets
+  ``off_earth`` for ``D < 0`` or ``B >= 0``, and otherwise ``limb`` for
+  ``D < 2**36``. For ``D > 0`` it finds the
   highest pair of bits ``{D[2j+1], D[2j]}`` that is not zero (``j`` from 0 to
   23), which gives ``n = 20 - 2j``, ``k = 21 - j`` and ``M = D[2j+1 -: 22]``
   with zeros below bit 0, and looks up ``y0 = SEED[M[21:18]]``.
@@ -672,7 +706,7 @@ V4        r1 22 to 25, r 27 to 36
 inputs    dx, dy, dz, SAT_X, SAT_Y, SAT_Z, h and A, 1 to 40
 side      e and r0 13 to 20, M and y0 19 to 24, k and the flags 19 to 44,
           sqrtD 36
-outputs   ``px`` 40 to 44, ``py`` 41 to 44, ``zl`` 43 to 44
+outputs   ``px`` 41 to 44, ``py`` 42 to 44, ``zl`` 44
 ========  =========================================================================
 
 Overlap of two events

@@ -550,8 +550,10 @@ module kgeo_solver_lane (
         seed_q <= seed_of(mantissa[21:18]);
         pair_q <= pair;
         no_root_q <= discriminant[47] || discriminant == '0;
-        off_earth <= discriminant[47];
-        limb <= !discriminant[47] && discriminant[47:36] == '0;
+        // B sits in V3 here. A ray with B >= 0 points away from the Earth,
+        // and its only root lies behind the satellite.
+        off_earth <= discriminant[47] || !work[3][23];
+        limb <= !discriminant[47] && work[3][23] && discriminant[47:36] == '0;
     end
 
     // Root of D from x3

@@ -1,0 +1,527 @@
+#!/usr/bin/env python3
+"""Checks that a flop without asynchronous reset or set drives every memory input."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+
+class CheckError(Exception):
+    pass
+
+
+# Liberty
+# Only what the check needs is kept: pin directions and functions, bus
+# widths, and the flop and latch groups with their clear and preset.
+def read_liberty(path, cells):
+    types = {}
+    own_cells = {}
+    stack = []
+    current_cell = None
+    text = Path(path).read_text(errors="replace")
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    for number, line in enumerate(text.splitlines(), 1):
+        line = line.strip()
+        opened = re.match(r"(\w+)\s*\(([^)]*)\)\s*\{", line)
+        if opened:
+            kind = opened.group(1)
+            name = opened.group(2).split(",")[0].strip().strip('"')
+            group = {"kind": kind, "name": name, "attributes": {}}
+            if kind == "cell":
+                current_cell = {"pins": {}, "sequential": []}
+                own_cells[name] = current_cell
+            elif kind in ("pin", "bus") and current_cell is not None and stack[-1]["kind"] == "cell":
+                current_cell["pins"][name] = group
+            elif kind in ("ff", "latch", "ff_bank", "latch_bank") and current_cell is not None:
+                current_cell["sequential"].append(group)
+            elif kind == "type":
+                types[name] = group
+            stack.append(group)
+        else:
+            attribute = re.match(r"(\w+)\s*:\s*(.*?)\s*;", line)
+            if attribute and stack:
+                stack[-1]["attributes"][attribute.group(1)] = attribute.group(2).strip().strip('"')
+        for _ in range(line.count("}")):
+            if not stack:
+                raise CheckError(f"{path}:{number}: unbalanced braces")
+            closed = stack.pop()
+            if closed["kind"] == "cell":
+                current_cell = None
+    if stack:
+        raise CheckError(f"{path}: {len(stack)} groups left open")
+
+    # Bus widths from this file's own types
+    for cell in own_cells.values():
+        for pin in cell["pins"].values():
+            pin["width"] = 1
+            if pin["kind"] == "bus":
+                bus_type = types.get(pin["attributes"].get("bus_type"))
+                if bus_type is None:
+                    raise CheckError(f"{path}: bus {pin['name']} has no type")
+                low = int(bus_type["attributes"]["bit_to"])
+                high = int(bus_type["attributes"]["bit_from"])
+                pin["width"] = abs(high - low) + 1
+    cells.update(own_cells)
+
+
+def cell_kind(cell):
+    """flop, latch, tie, buffer, inverter or logic"""
+    inputs = [name for name, pin in cell["pins"].items() if pin["attributes"].get("direction") == "input"]
+    outputs = [pin for pin in cell["pins"].values() if pin["attributes"].get("direction") == "output"]
+    if any(group["kind"].startswith("ff") for group in cell["sequential"]):
+        return "flop"
+    if cell["sequential"]:
+        return "latch"
+    if not inputs and outputs and all(pin["attributes"].get("function") in ("0", "1") for pin in outputs):
+        return "tie"
+    if len(inputs) == 1 and len(outputs) == 1:
+        function = outputs[0]["attributes"].get("function", "").replace(" ", "")
+        while function.startswith("(") and function.endswith(")"):
+            function = function[1:-1]
+        if function == inputs[0]:
+            return "buffer"
+        if function in (f"!{inputs[0]}", f"{inputs[0]}'", f"!({inputs[0]})"):
+            return "inverter"
+    return "logic"
+
+
+def asynchronous_controls(cell):
+    controls = []
+    for group in cell["sequential"]:
+        for name in ("clear", "preset"):
+            if name in group["attributes"]:
+                controls.append(f"{name} {group['attributes'][name]}")
+    return controls
+
+
+# Netlist
+TOKEN = re.compile(r"""\s*(?:(\\\S+)|([A-Za-z_][A-Za-z0-9_$]*)|(\d*'[sS]?[bBoOdDhH]\s*[0-9a-fA-FxXzZ_?]+)|(\d+)|(\S))""")
+
+
+def tokenize(path):
+    text = Path(path).read_text(errors="replace")
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"\(\*.*?\*\)", " ", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", " ", text)
+    text = re.sub(r"^\s*`[^\n]*", " ", text, flags=re.M)
+    tokens = []
+    position = 0
+    length = len(text)
+    while position < length:
+        match = TOKEN.match(text, position)
+        if not match:
+            break
+        position = match.end()
+        if match.lastindex is None:
+            break
+        kind = ("escaped", "name", "based", "number", "symbol")[match.lastindex - 1]
+        value = match.group(match.lastindex)
+        if kind == "escaped":
+            kind = "name"
+        tokens.append((kind, value))
+    return tokens
+
+
+def constant_bits(text):
+    match = re.fullmatch(r"(\d*)'[sS]?([bBoOdDhH])\s*([0-9a-fA-FxXzZ_?]+)", text)
+    width = int(match.group(1)) if match.group(1) else 32
+    base = match.group(2).lower()
+    digits = match.group(3).replace("_", "").lower()
+    if base == "d":
+        if re.search(r"[xz?]", digits):
+            bits = ["x"] * width
+        else:
+            bits = list(format(int(digits), "b"))
+    else:
+        per_digit = {"b": 1, "o": 3, "h": 4}[base]
+        bits = []
+        for digit in digits:
+            if digit in "xz?":
+                bits += [digit.replace("?", "z")] * per_digit
+            else:
+                bits += list(format(int(digit, 16 if base == "h" else 8 if base == "o" else 2), f"0{per_digit}b"))
+    bits = bits[-width:] if len(bits) >= width else ["0"] * (width - len(bits)) + bits
+    return [f"const:{bit}" for bit in bits]
+
+
+class Netlist:
+    def __init__(self, path):
+        self.path = path
+        self.tokens = tokenize(path)
+        self.index = 0
+        self.ranges = {}
+        self.ports = {}
+        self.instances = {}
+        self.aliases = []
+        self.modules = []
+        self.parse()
+
+    def peek(self, offset=0):
+        position = self.index + offset
+        return self.tokens[position] if position < len(self.tokens) else ("end", "")
+
+    def take(self, expected=None):
+        token = self.peek()
+        if token[0] == "end":
+            raise CheckError(f"{self.path}: text ends early")
+        if expected is not None and token[1] != expected:
+            raise CheckError(f"{self.path}: expected '{expected}' but found '{token[1]}' near token {self.index}")
+        self.index += 1
+        return token[1]
+
+    def parse(self):
+        while self.peek()[0] != "end":
+            if self.take() == "module":
+                self.modules.append(self.take())
+                if len(self.modules) > 1:
+                    raise CheckError(f"{self.path}: holds more than one module ({', '.join(self.modules)}); "
+                                     "the check reads flat netlists only")
+                self.parse_module()
+        if not self.modules:
+            raise CheckError(f"{self.path}: no module found")
+
+    def parse_range(self):
+        self.take("[")
+        high = int(self.take())
+        self.take(":")
+        low = int(self.take())
+        self.take("]")
+        return high, low
+
+    def parse_declaration(self, keyword, stop):
+        direction = keyword if keyword in ("input", "output", "inout") else None
+        while self.peek()[1] in ("wire", "reg", "logic", "signed", "tri"):
+            self.take()
+        bounds = self.parse_range() if self.peek()[1] == "[" else None
+        while True:
+            name = self.take()
+            if bounds:
+                self.ranges[name] = bounds
+            if direction:
+                self.ports[name] = direction
+            if self.peek()[1] == "," and self.peek(1)[1] not in ("input", "output", "inout"):
+                self.take(",")
+                continue
+            break
+        if stop == ";":
+            self.take(";")
+
+    def parse_module(self):
+        if self.peek()[1] == "(":
+            self.take("(")
+            while self.peek()[1] != ")":
+                word = self.take()
+                if word in ("input", "output", "inout"):
+                    self.parse_declaration(word, ",")
+                if self.peek()[1] == ",":
+                    self.take(",")
+            self.take(")")
+        self.take(";")
+        while True:
+            word = self.take()
+            if word == "endmodule":
+                return
+            if word in ("input", "output", "inout", "wire", "reg", "logic", "tri", "supply0", "supply1"):
+                self.parse_declaration(word, ";")
+            elif word == "assign":
+                while True:
+                    left = self.parse_expression()
+                    self.take("=")
+                    right = self.parse_expression()
+                    if len(left) != len(right):
+                        right = (["const:0"] * len(left) + right)[-len(left):]
+                    self.aliases += list(zip(left, right))
+                    if self.peek()[1] != ",":
+                        break
+                    self.take(",")
+                self.take(";")
+            elif self.peek()[0] == "name" or self.peek()[1] == "#":
+                self.parse_instance(word)
+            else:
+                raise CheckError(f"{self.path}: cannot read the statement starting with '{word}'")
+
+    def parse_instance(self, master):
+        if self.peek()[1] == "#":
+            raise CheckError(f"{self.path}: parameters on instance of {master} are not read by this check")
+        name = self.take()
+        self.take("(")
+        connections = {}
+        while self.peek()[1] != ")":
+            if self.peek()[1] != ".":
+                raise CheckError(f"{self.path}: instance {name} connects by position")
+            self.take(".")
+            pin = self.take()
+            self.take("(")
+            connections[pin] = [] if self.peek()[1] == ")" else self.parse_expression()
+            self.take(")")
+            if self.peek()[1] == ",":
+                self.take(",")
+        self.take(")")
+        self.take(";")
+        if name in self.instances:
+            raise CheckError(f"{self.path}: instance {name} appears twice")
+        self.instances[name] = (master, connections)
+
+    def parse_expression(self):
+        kind, value = self.peek()
+        if value == "{":
+            self.take("{")
+            if self.peek()[0] == "number" and self.peek(1)[1] == "{":
+                count = int(self.take())
+                inner = self.parse_expression()
+                self.take("}")
+                return inner * count
+            bits = []
+            while True:
+                bits += self.parse_expression()
+                if self.peek()[1] == "}":
+                    break
+                self.take(",")
+            self.take("}")
+            return bits
+        if kind == "based":
+            return constant_bits(self.take())
+        if kind == "number":
+            return constant_bits(f"'d{self.take()}")
+        if kind != "name":
+            raise CheckError(f"{self.path}: cannot read the expression starting with '{value}'")
+        name = self.take()
+        if self.peek()[1] == "[":
+            self.take("[")
+            high = int(self.take())
+            low = high
+            if self.peek()[1] == ":":
+                self.take(":")
+                low = int(self.take())
+            self.take("]")
+            step = -1 if high >= low else 1
+            return [(name, bit) for bit in range(high, low + step, step)]
+        if name in self.ranges:
+            high, low = self.ranges[name]
+            step = -1 if high >= low else 1
+            return [(name, bit) for bit in range(high, low + step, step)]
+        return [name]
+
+
+def bit_name(bit):
+    return f"{bit[0]}[{bit[1]}]" if isinstance(bit, tuple) else bit
+
+
+# Connectivity
+class Drivers:
+    def __init__(self, netlist, cells):
+        self.parent = {}
+        for left, right in netlist.aliases:
+            self.join(left, right)
+        self.sources = {}
+        for port, direction in netlist.ports.items():
+            if direction == "input":
+                bits = [(port, bit) for bit in self.port_bits(netlist, port)] if port in netlist.ranges else [port]
+                for bit in bits:
+                    self.add(bit, ("port", bit_name(bit)))
+        for name, (master, connections) in netlist.instances.items():
+            cell = cells.get(master)
+            if cell is None:
+                continue
+            for pin_name, bits in connections.items():
+                pin = cell["pins"].get(pin_name)
+                if pin is None or pin["attributes"].get("direction") != "output":
+                    continue
+                for bit in bits:
+                    self.add(bit, ("pin", name, pin_name))
+
+    @staticmethod
+    def port_bits(netlist, port):
+        high, low = netlist.ranges[port]
+        step = -1 if high >= low else 1
+        return range(high, low + step, step)
+
+    def find(self, bit):
+        root = bit
+        while self.parent.get(root, root) != root:
+            root = self.parent[root]
+        while self.parent.get(bit, bit) != root:
+            self.parent[bit], bit = root, self.parent[bit]
+        return root
+
+    def join(self, left, right):
+        left_root = self.find(left)
+        right_root = self.find(right)
+        if left_root != right_root:
+            if isinstance(left_root, str) and left_root.startswith("const:"):
+                left_root, right_root = right_root, left_root
+            self.parent[left_root] = right_root
+
+    def add(self, bit, source):
+        self.sources.setdefault(self.find(bit), []).append(source)
+
+    def of(self, bit):
+        root = self.find(bit)
+        if isinstance(root, str) and root.startswith("const:"):
+            return [("const", root[len("const:"):])]
+        return self.sources.get(root, [])
+
+
+def trace(bit, netlist, cells, drivers, limit=64):
+    """Follows a net back through buffers and inverters to its source."""
+    stages = []
+    for _ in range(limit):
+        sources = drivers.of(bit)
+        if not sources:
+            return {"source": "undriven", "net": bit_name(bit), "stages": stages}
+        if len(sources) > 1:
+            return {"source": "multiple drivers", "net": bit_name(bit), "stages": stages}
+        source = sources[0]
+        if source[0] == "const":
+            return {"source": "constant", "value": source[1], "stages": stages}
+        if source[0] == "port":
+            return {"source": "port", "port": source[1], "stages": stages}
+        _, name, pin_name = source
+        master, connections = netlist.instances[name]
+        cell = cells[master]
+        kind = cell_kind(cell)
+        if kind == "tie":
+            return {"source": "constant", "value": cell["pins"][pin_name]["attributes"]["function"],
+                    "stages": stages}
+        if kind == "flop":
+            return {"source": "flop", "instance": name, "master": master,
+                    "asynchronous": asynchronous_controls(cell), "stages": stages}
+        if kind in ("buffer", "inverter"):
+            stages.append((kind, name, master))
+            input_pin = next(pin for pin, entry in cell["pins"].items()
+                             if entry["attributes"].get("direction") == "input")
+            bits = connections.get(input_pin, [])
+            if len(bits) != 1:
+                return {"source": "undriven", "net": f"{name}/{input_pin}", "stages": stages}
+            bit = bits[0]
+            continue
+        return {"source": kind, "instance": name, "master": master, "stages": stages}
+    return {"source": f"a chain of more than {limit} stages", "stages": stages}
+
+
+# Rules
+# Port 0's request pins need a flop without asynchronous control, so that a
+# reset cannot change them inside the macro's setup window. The write mask
+# may also be tied. Port 1 is deselected and tied, and clk0 is the core
+# clock.
+PORT1_PINS = ("clk1", "csb1", "addr1")
+
+
+def judge(pin, result, clock_port):
+    stages = result["stages"]
+    inverters = sum(1 for kind, _, _ in stages if kind == "inverter")
+    source = result["source"]
+    if pin == "clk0":
+        if source == "port" and result["port"] == clock_port and inverters % 2 == 0:
+            return None
+        return f"is not the {clock_port} port through buffers"
+    if pin in PORT1_PINS:
+        if source != "constant":
+            return "of the unused port 1 is not tied"
+        if result["value"] not in ("0", "1"):
+            return "is tied to an unknown value"
+        if pin == "csb1" and int(result["value"]) ^ (inverters % 2) != 1:
+            return "selects port 1"
+        return None
+    if pin == "wmask0" and source == "constant":
+        return None
+    if source != "flop":
+        return "is not driven by a flop"
+    if result["asynchronous"]:
+        return f"comes from a flop with asynchronous {' and '.join(result['asynchronous'])}"
+    if inverters % 2:
+        return "passes an odd number of inverters"
+    return None
+
+
+def describe(result):
+    source = result["source"]
+    if source == "flop":
+        text = f"flop {result['instance']} ({result['master']})"
+    elif source == "constant":
+        text = f"constant {result['value']}"
+    elif source == "port":
+        text = f"port {result['port']}"
+    elif "instance" in result:
+        text = f"{source} cell {result['instance']} ({result['master']})"
+    else:
+        text = f"{source} {result.get('net', '')}".strip()
+    if result["stages"]:
+        text += " through " + ", ".join(f"{kind} {name}" for kind, name, _ in result["stages"])
+    return text
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", type=Path, required=True)
+    parser.add_argument("--liberty", type=Path, nargs="+", required=True,
+                        help="standard cells and memories, for pin directions and flop types")
+    parser.add_argument("--macros", nargs="+", required=True, help="memory masters to check")
+    parser.add_argument("--clock", default="clk_core", help="port that must clock the memories")
+    parser.add_argument("--expect", type=int, help="number of memory instances the netlist must hold")
+    args = parser.parse_args()
+
+    try:
+        cells = {}
+        for liberty in args.liberty:
+            if not liberty.is_file():
+                raise CheckError(f"missing Liberty file {liberty}")
+            read_liberty(liberty, cells)
+        for macro in args.macros:
+            if macro not in cells:
+                raise CheckError(f"no Liberty view of {macro}")
+        if not args.netlist.is_file():
+            raise CheckError(f"missing netlist {args.netlist}")
+        netlist = Netlist(args.netlist)
+        drivers = Drivers(netlist, cells)
+
+        unknown = sorted({master for master, connections in netlist.instances.values()
+                          if master not in cells and connections})
+        if unknown:
+            raise CheckError(f"cells without a Liberty view: {', '.join(unknown[:10])}")
+
+        memories = sorted(name for name, (master, _) in netlist.instances.items() if master in args.macros)
+        if not memories:
+            raise CheckError(f"{args.netlist} holds no instance of {', '.join(args.macros)}")
+        if args.expect is not None and len(memories) != args.expect:
+            raise CheckError(f"{args.netlist} holds {len(memories)} memories, not {args.expect}")
+
+        faults = []
+        for name in memories:
+            master, connections = netlist.instances[name]
+            cell = cells[master]
+            counts = {}
+            deepest = 0
+            for pin_name, pin in sorted(cell["pins"].items()):
+                if pin["attributes"].get("direction") != "input":
+                    continue
+                bits = connections.get(pin_name, [])
+                if len(bits) != pin["width"]:
+                    faults.append(f"{name}/{pin_name}: {len(bits)} of {pin['width']} bits connected")
+                    continue
+                for position, bit in enumerate(bits):
+                    label = pin_name if pin["width"] == 1 else f"{pin_name}[{pin['width'] - 1 - position}]"
+                    result = trace(bit, netlist, cells, drivers)
+                    problem = judge(pin_name, result, args.clock)
+                    counts[result["source"]] = counts.get(result["source"], 0) + 1
+                    deepest = max(deepest, len(result["stages"]))
+                    if problem:
+                        faults.append(f"{name}/{label} {problem}: {describe(result)}")
+            words = {"flop": "from flops", "constant": "tied", "port": "from a port"}
+            sources = ", ".join(f"{count} {words.get(source, source)}" for source, count in sorted(counts.items()))
+            print(f"  {name} ({master}): input bits {sources}; at most {deepest} buffers or inverters")
+    except CheckError as error:
+        print(f"macro_drivers: FAIL {error}")
+        sys.exit(1)
+
+    for fault in faults:
+        print(f"FAIL {fault}")
+    if faults:
+        print(f"macro_drivers: FAIL {len(faults)} memory input bits of {args.netlist}")
+        sys.exit(1)
+    print(f"macro_drivers: PASS {len(memories)} memories of {args.netlist}")
+
+
+if __name__ == "__main__":
+    main()

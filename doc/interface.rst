@@ -47,7 +47,9 @@ does not wait for valid.
 The event buffer holds eight events. ``ev_ready`` is high whenever it has
 room and the core is out of reset. The attitude store takes the five words of
 a sample and then holds ``att_ready`` low until the sample is composed and
-written (at most 512 cycles). The result buffer holds eight results.
+written (at most 512 cycles). A sample with more than five words keeps
+``att_ready`` high until ``att_last`` and is then dropped as one sample. The
+result buffer holds eight results.
 
 Register port
 -------------
@@ -126,8 +128,12 @@ attitude window read and sample write     served in the order they reach the por
                                           slot being written returns the old or the new word.
 constant register write and events        a constant is sampled by each unit when it reaches the
                                           event, so an event in flight may see either value.
-                                          Write constants while no event is in flight
-                                          (``STATUS`` bit 1 low).
+                                          Stop the event link, wait for ``STATUS`` bit 1 low,
+                                          then write constants.
+alignment write and sample composition    each alignment word is read as the composition
+                                          reaches it, so a sample composed across writes of
+                                          ``ALIGN_Q0`` to ``ALIGN_Q3`` mixes old and new words.
+                                          Stop the attitude link while the alignment changes.
 sample write and event lookup             the lookup is indivisible; a sample's valid bit and
                                           newest period change only between lookups.
 reset during a register access            the access is dropped or completed whole; ``reg_ack``

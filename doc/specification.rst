@@ -81,8 +81,7 @@ bit       name              set when
 2         ``limb``          the ray meets the surface within grazing range
                             (``0 <= D < 2**36``, see the solver lane), and
                             ``off_earth`` is clear
-1         ``att_none``      no usable attitude sample is held; the identity
-                            is used
+1         ``att_none``      no attitude sample is held; the identity is used
 0         ``att_fallback``  the bracketing pair was not usable; the newest
                             sample is used without interpolation
 ========  ================  ==================================================
@@ -185,9 +184,10 @@ taken modulo ``2**22`` as signed 22-bit numbers.
    in a row, each tag exactly 1024 after the previous one's, the third is
    accepted as a restart and all valid bits are cleared first. A counted
    sample that does not follow the previous counted one by exactly 1024
-   starts a new run of one. Every other sample (accepted, off the grid,
-   malformed, or dropped with ``-256 < delta <= 0``) ends the run, so a
-   replay of recent samples never throws the history away.
+   starts a new run of one. An accepted sample, an off-grid one and one
+   dropped with ``-256 < delta <= 0`` end the run, so a replay of recent
+   samples never throws the history away. A sample of the wrong length leaves
+   the run as it is.
 4. Before the first word is written, clear the valid bits of every slot from
    ``N + 1`` to ``P`` (the target slot included), or of all slots if
    ``delta >= 256`` or on a restart.
@@ -215,16 +215,16 @@ sample write or valid-bit change falls between them.
 
 * No sample held: the quaternion is ``(ONE, 0, 0, 0)`` and ``att_none`` and
   ``att_fallback`` are set.
-* Pair not usable and the newest slot (``N mod 256``) valid: the newest
-  sample is used with ``w = 0`` and ``att_fallback`` is set. For a late event
-  (``d <= 0``) the newest sample is also the nearest. For an event in a gap
-  or outside the window it is the nearest sample that is known to be
-  current.
-* Pair not usable and the newest slot not valid: this happens only while a
-  sample with ``P = N mod 256`` is being written over the newest one, after a
-  gap of 256 periods or a restart. The quaternion is ``(ONE, 0, 0, 0)`` and
-  ``att_none`` and ``att_fallback`` are set, so a half-written sample is
-  never used.
+* Pair not usable: the newest sample (slot ``N mod 256``) is used with
+  ``w = 0`` and ``att_fallback`` is set. For a late event (``d <= 0``) the
+  newest sample is also the nearest. For an event in a gap or outside the
+  window it is the nearest sample that is known to be current. A sample whose
+  slot is the newest one (after a gap that is a multiple of 256 periods, or
+  a restart onto the same slot) overwrites the newest sample word by word
+  while ``N`` still names it. The store therefore copies the newest sample
+  into registers before the first word is written and serves the fallback
+  from that copy until ``N`` moves, so a half-written sample is never
+  used.
 * Pair usable: interpolate as below.
 
 With ``ck`` and ``cn`` the stored words of slots ``k`` and ``k + 1``:

@@ -1,0 +1,180 @@
+# kgeo: synthesis, layout through placement, and the checks that CI runs
+
+include tools/tools.mk
+
+FLOW_DIR := $(BUILD_DIR)/flow
+KIT_DIR := $(FLOW_DIR)/kit
+STAMP_DIR := $(FLOW_DIR)/stamps
+LOG_DIR := $(FLOW_DIR)/logs
+REPORT_DIR := $(FLOW_DIR)/reports
+
+SDC := constraints/kgeo_func.sdc
+SDC_PARTS := $(SDC) constraints/kgeo_common.tcl
+PIN_ORDER := constraints/kgeo_pin_order.txt
+NETLIST ?= $(SYNTH_NETLIST)
+SIGNOFF_CONFIG := signoff/kgeo.toml
+LIMITS := signoff/kgeo.limits.toml
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+KIT_FILES := $(foreach m,$(SRAM_MASTERS),$(KIT_DIR)/$(m).lef $(KIT_DIR)/$(m)_TT_1p8V_25C.lib)
+LEF_FILES := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	$(foreach m,$(SRAM_MASTERS),$(KIT_DIR)/$(m).lef)
+
+FLOW_COMMON := flow/setup.tcl $(SDC_PARTS) $(KIT_FILES)
+FLOW_ENV := PLATFORM_DIR=$(PLATFORM_DIR) KIT_DIR=$(KIT_DIR) RESULTS_DIR=$(FLOW_DIR) \
+	REPORTS_DIR=$(REPORT_DIR) FLOW_THREADS=$(FLOW_THREADS) NETLIST=$(NETLIST) SDC_FILE=$(SDC) \
+	PIN_ORDER=$(PIN_ORDER)
+
+.PHONY: all floorplan scan pdn place reports image ci ci-flow ci-signoff ci-equiv \
+	signoff-early check-floorplan check-floorplan-selftest check-flow-selftest clean-flow FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# Content stamps
+# A stage runs again only when the content of an input changes, not its date.
+# A stamp holds the hashes of its inputs and is rewritten only when they differ.
+define stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# A stage's log is kept whole; on failure its end is shown.
+define run_stage
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)
+	@echo "stage $(1)"
+	@$(FLOW_ENV) $(LAYOUT_RUN) flow/$(1).tcl > $(LOG_DIR)/$(1).log 2>&1 \
+		|| { tail -n 30 $(LOG_DIR)/$(1).log; echo "stage $(1) failed, see $(LOG_DIR)/$(1).log"; exit 1; }
+endef
+
+FORCE:
+
+# Run-time copies of the memory views
+# The Liberty copy drops the 0.04 ns slew limit of the address and mask pins,
+# which no cell meets; the SDC holds those pins instead. The LEF copy gives
+# each input a gate area, so the router's antenna repair sees the nets into
+# the memories.
+$(KIT_DIR)/%_TT_1p8V_25C.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib
+	@mkdir -p $(KIT_DIR)
+	sed '/max_transition *: *0.04 *;/d' $< > $@
+
+$(KIT_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef
+	@mkdir -p $(KIT_DIR)
+	sed 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
+
+# Layout stages
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+scan: $(FLOW_DIR)/2_scan.odb
+pdn: $(FLOW_DIR)/3_pdn.odb
+place: $(FLOW_DIR)/4_place.odb
+
+$(STAMP_DIR)/floorplan.sha: $(NETLIST) $(FLOW_COMMON) flow/floorplan.tcl $(PIN_ORDER) FORCE
+	$(stamp)
+$(FLOW_DIR)/1_floorplan.odb: $(STAMP_DIR)/floorplan.sha
+	$(call run_stage,floorplan)
+
+$(STAMP_DIR)/scan_swap.sha: $(FLOW_DIR)/1_floorplan.odb $(FLOW_COMMON) flow/scan_swap.tcl FORCE
+	$(stamp)
+$(FLOW_DIR)/2_scan.odb: $(STAMP_DIR)/scan_swap.sha
+	$(call run_stage,scan_swap)
+
+$(STAMP_DIR)/pdn.sha: $(FLOW_DIR)/2_scan.odb $(FLOW_COMMON) flow/pdn.tcl FORCE
+	$(stamp)
+$(FLOW_DIR)/3_pdn.odb: $(STAMP_DIR)/pdn.sha
+	$(call run_stage,pdn)
+
+$(STAMP_DIR)/place.sha: $(FLOW_DIR)/3_pdn.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl FORCE
+	$(stamp)
+$(FLOW_DIR)/4_place.odb $(FLOW_DIR)/kgeo_placed.def $(FLOW_DIR)/kgeo_placed.v $(REPORT_DIR)/scan_chains.rpt &: $(STAMP_DIR)/place.sha
+	$(call run_stage,place)
+
+# Clock trees, routing and the final views
+-include flow/backend.mk
+
+# Reports and picture
+reports: $(REPORT_DIR)/place_summary.txt
+
+$(STAMP_DIR)/reports.sha: $(FLOW_DIR)/4_place.odb $(FLOW_COMMON) flow/reports.tcl FORCE
+	$(stamp)
+$(REPORT_DIR)/place_summary.txt: $(STAMP_DIR)/reports.sha
+	$(call run_stage,reports)
+	@cat $@
+
+image: $(FLOW_DIR)/kgeo_placed.png
+
+$(FLOW_DIR)/kgeo_placed.png: $(FLOW_DIR)/kgeo_placed.def scripts/layout_image.tcl
+	@mkdir -p $(LOG_DIR)
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" DEF_FILE=$< IMAGE_FILE=$@ \
+		openroad -exit -no_splash scripts/layout_image.tcl > $(LOG_DIR)/image.log 2>&1 \
+		|| { tail -n 20 $(LOG_DIR)/image.log; exit 1; }
+
+# Checks
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --lef $(LEF_FILES) \
+	--flow flow/floorplan.tcl flow/place.tcl flow/reports.tcl --limits $(LIMITS)
+
+check-floorplan: $(FLOW_DIR)/kgeo_placed.def $(REPORT_DIR)/scan_chains.rpt
+	$(CHECK_FLOORPLAN) --def $(FLOW_DIR)/kgeo_placed.def --pin-order $(PIN_ORDER) \
+		--chains $(REPORT_DIR)/scan_chains.rpt
+
+# Each bad input must fail the check, on the item that it breaks.
+define expect_failure
+	@if $(CHECK_FLOORPLAN) $(2) > $(LOG_DIR)/selftest.log 2>&1; then \
+		echo "check_floorplan passed a bad input: $(2)"; exit 1; fi
+	@grep -q "^FAIL $(1)" $(LOG_DIR)/selftest.log \
+		|| { echo "check_floorplan failed, but not on $(1)"; exit 1; }
+	@echo "check_floorplan fails on $(1) as it should"
+endef
+
+check-floorplan-selftest: $(FLOW_DIR)/kgeo_placed.def $(REPORT_DIR)/scan_chains.rpt
+	$(call expect_failure,pin_order.north,--def $(FLOW_DIR)/kgeo_placed.def \
+		--pin-order tests/cases/kgeo_pin_order_swapped.txt --chains $(REPORT_DIR)/scan_chains.rpt)
+	python3 scripts/swap_chain_flops.py 3 < $(REPORT_DIR)/scan_chains.rpt > $(REPORT_DIR)/scan_chains_swapped.rpt
+	$(call expect_failure,scan_chain.3.stitch,--def $(FLOW_DIR)/kgeo_placed.def \
+		--pin-order $(PIN_ORDER) --chains $(REPORT_DIR)/scan_chains_swapped.rpt)
+	sed '/u_knot_oe\.u_macro sky130_sram/s/ FS ;$$/ N ;/' $(FLOW_DIR)/kgeo_placed.def > $(REPORT_DIR)/kgeo_flipped.def
+	$(call expect_failure,orientation.u_knot_oe,--def $(REPORT_DIR)/kgeo_flipped.def \
+		--pin-order $(PIN_ORDER) --chains $(REPORT_DIR)/scan_chains.rpt)
+
+# Each bad input must stop the flow with its stage's own message. These runs
+# have a folder of their own and leave the real stages alone.
+SELFTEST_DIR := $(FLOW_DIR)/selftest
+
+define expect_stage_failure
+	@rm -rf $(SELFTEST_DIR)/$(1) && mkdir -p $(SELFTEST_DIR)/$(1)
+	@for stage in $(2); do \
+		$(FLOW_ENV) RESULTS_DIR=$(SELFTEST_DIR)/$(1) REPORTS_DIR=$(SELFTEST_DIR)/$(1) $(3) \
+			$(LAYOUT_RUN) flow/$$stage.tcl >> $(SELFTEST_DIR)/$(1)/run.log 2>&1 || break; \
+	done; \
+	grep -q "$(4)" $(SELFTEST_DIR)/$(1)/run.log \
+		|| { echo "flow self-test $(1): not stopped with '$(4)'"; exit 1; }
+	@echo "flow self-test $(1): stopped as it should"
+endef
+
+check-flow-selftest: $(NETLIST) $(FLOW_COMMON) $(PIN_ORDER)
+	$(call expect_stage_failure,unmatched_sdc,floorplan,SDC_FILE=tests/cases/kgeo_func_unmatched.sdc,SDC names objects that do not exist)
+	$(call expect_stage_failure,illegal_macro,floorplan,CORE_HEIGHT=900,overlap\|outside the core\|off the manufacturing grid)
+	$(call expect_stage_failure,untimed_output,floorplan scan_swap pdn place,SDC_FILE=tests/cases/kgeo_func_open_output.sdc,constraints leave endpoints untimed)
+	@mkdir -p $(SELFTEST_DIR)
+	sed '/^endmodule/e cat tests/cases/kgeo_open_supply_cell.v' $(NETLIST) > $(SELFTEST_DIR)/kgeo_open_supply.v
+	$(call expect_stage_failure,open_supply,floorplan scan_swap pdn,NETLIST=$(SELFTEST_DIR)/kgeo_open_supply.v,supply pins are unconnected)
+
+signoff-early: $(FLOW_DIR)/kgeo_placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/kgeo_placed.def --out $(FLOW_DIR)/so_early
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+# Synthesis through placement, with the stages' own checks: unmatched SDC
+# objects, untimed endpoints, illegal memories and open supplies all stop it.
+ci-flow: place
+
+# The placed netlist, scan chains included, is proved equal to the RTL.
+ci-equiv: $(FLOW_DIR)/kgeo_placed.v
+	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_DIR)/kgeo_placed.v EQUIV_DIR="$$(cd $(FLOW_DIR) && pwd -P)/equiv"
+
+ci: ci-signoff ci-flow check-flow-selftest check-floorplan check-floorplan-selftest signoff-early ci-equiv
+
+clean-flow:
+	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(STAMP_DIR) $(LOG_DIR) $(REPORT_DIR)

@@ -515,6 +515,96 @@ scan outputs are tied low and the chains are stitched by the layout scripts.
 The ``shift`` mode runs both clocks at 20 MHz with ``scan_en`` and
 ``scan_mode`` high.
 
+Floorplan
+---------
+
+The eight memories take 1.74 mm2 and the logic about 0.54 mm2 of cells and
+taps at placement, so the core left by the memories must be about 1.2 mm2 for
+45% utilization. With the memories the core comes to about 2.9 mm2, which a
+2:1 rectangle gives as 2,390 x 1,195 um. The outline is set once more at RTL
+freeze from the routed area.
+
+Only one split of the memories fits the width. Each row holds one attitude
+memory, two knot banks and one height memory, 2,098 um of macros, and the two
+rows face each other across a central street that holds most of the logic.
+
+::
+
+    north edge:  att_*  |  ev_*  |  res_*                  (199 pins)
+   +---------------------------------------------------------------+
+   |  north band (86 um): link registers, event and result buffers  |
+   |     +----------+   +---------+   +---------+   +---------+     |
+   | reg |att_even  |   |knot_ee  |   |knot_eo  |   |height_lo|     |
+   | port|R0        |   |R0       |   |R0       |   |R0       |     |
+   | and +----------+   +---------+   +---------+   +---------+     |
+   | cfg    attitude     line of sight, rotation    lanes, CORDIC   |
+   |     +----------+   +---------+   +---------+   +---------+     |
+   |     |att_odd   |   |knot_oe  |   |knot_oo  |   |height_hi|     |
+   |     |MX        |   |MX       |   |MX       |   |MX       |     |
+   |     +----------+   +---------+   +---------+   +---------+     |
+   +---------------------------------------------------------------+
+    west edge: clk_*, rst_*, reg_*, scan_*                 (101 pins)
+
+Port 0 of every memory has its data pins on the macro's south edge and its
+control pins on the west edge. The upper row is therefore placed R0 and the
+lower row MX, so the data pins face the street and the control pins face the
+channel to the west. The floorplan script reads the pin sides from the LEF
+views and chooses the orientation itself.
+
+=====================  ===========  ===============================================
+region                 size         contents
+=====================  ===========  ===============================================
+west strip             80 um        register port, configuration unit, west pins
+channels               53 um        each memory's control pins, north-south traffic
+north band             86 um        link registers, event and result buffers
+street                 195-292 um   line of sight, rotation, lanes, CORDIC pair
+south gap              15-20 um     taps and fill only (30% cap during placement)
+=====================  ===========  ===============================================
+
+Each row sits flush with its outer band, so the shorter memories widen the
+street in front of them (195 um at the height memories, 260 um at the attitude
+memories, 292 um at the knot banks). Every memory's top edge lies 0.8 um above
+a multiple of 6.9 um, where its pins line up with the router's tracks. Halos of
+8 x 6 um surround the memories, soft blockages 30 um deep keep the placer out
+of the channel mouths, and no row between a memory and an edge or another
+memory is narrower than 14 um, so every row gets taps.
+
+The north-edge pins follow the data-handling spine's bit order, which the
+block writes down as its pin order (``constraints/kgeo_pin_order.txt``):
+``att_*`` at the west end, ``ev_*`` in the middle and ``res_*`` at the east
+end, every bus most significant bit first, on met2 at a 10.12 um pitch. The
+west-edge pins are on met3.
+
+Power grid
+----------
+
+The grid uses met1 followpins, met4 straps of 1.6 um at a 27.2 um pitch running
+north-south, and met5 straps of 3.2 um at a 54.4 um pitch running east-west
+over the whole core, memories included. The met5 straps reach both die edges
+and are the block's supply pins, and the memories' met4 supply rings join the
+met5 straps that cross them.
+
+The drop budget is 3% of 1.8 V (54 mV) per rail, shared with the processor's
+own grid. Eight memories at 6 mW and about 40 mW of logic draw about 88 mW,
+49 mA per rail. With 22 met5 straps per net, each carries 2.2 mA. A strap fed
+at both ends with an even load drops ``I * R / 8`` at its middle. With
+0.0285 ohm per square over 2,410 um at 3.2 um width, ``R`` is 21.5 ohm, so the
+drop is 5.9 mV. met4 fed every 54.4 um stays under 0.1 mV even at three times
+the average density, and met1 under 0.01 mV. The block so takes about 6 mV of
+the 54 mV, which leaves room for a logic estimate three times too low and
+gives most of the budget to the processor. The 27.2 um met4 pitch puts a strap
+of each net in every 53 um channel.
+
+Clock structure
+---------------
+
+``clk_core`` enters on the west edge at mid-street and reaches the eight
+memories' port-0 clock pins and about 8,000 registers, most of them behind
+about 180 clock gates (``kgeo_clock_gate``), one for each unit and pipeline
+stage. ``clk_reg`` serves the register port's 86 registers in the west strip.
+Port budgets count from the mean clock arrival at the registers, so the
+constraints are read again once the trees are built.
+
 Module boundaries
 -----------------
 

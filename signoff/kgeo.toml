@@ -1,0 +1,122 @@
+# Kosciusko-GEO event geolocation block, sign-off of the flat layout
+include = "signoff/kgeo.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/kgeo.v"
+def = "build/flow/kgeo.def"
+gds = "build/flow/kgeo.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/kgeo_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kgeo_shift.sdc"]
+
+# Memories
+# The layout is made with run-time copies of the kit's LEF views that give
+# every input pin an antenna gate area, so that the router protects them.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef = "build/flow/kit/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+
+[[timing.macro_pin]]
+name = ["*.u_macro/addr0*", "*.u_macro/wmask0*", "*.u_macro/addr1*"]
+reason = "The memories' Liberty limits these pins to 0.04 ns, which no cell of the kit drives. The SDC holds them to 0.75 ns, and their setup tables do not depend on slew."
+
+# Clock crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request", "u_register_port.acknowledge"]
+reason = "request and acknowledge levels of the four-phase register handshake, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.held_we", "u_register_port.held_addr", "u_register_port.held_wdata", "u_register_port.core_rdata"]
+reason = "request fields and read data, held still by the handshake and taken through a clock gate opened by the synchronized request or acknowledge"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the two-flop reset synchronizers of each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "in scan mode the synchronizers are bypassed and the tester drives every internal reset from the pins"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the eight chains are stitched after global placement"
+
+# Power
+# The met5 straps are the block's supply pins, fed at both ends as the
+# processor's ring will feed them. The points are the west and east ends of
+# every strap at the present outline (die 2,410.4 x 1,215.84 um, straps at a
+# 54.4 um pitch) and must be read again from the DEF when the outline is
+# fixed at RTL freeze.
+[power]
+sources.VDD = [
+    ["met5", 1.0, 65.28], ["met5", 2409.4, 65.28],
+    ["met5", 1.0, 119.68], ["met5", 2409.4, 119.68],
+    ["met5", 1.0, 174.08], ["met5", 2409.4, 174.08],
+    ["met5", 1.0, 228.48], ["met5", 2409.4, 228.48],
+    ["met5", 1.0, 282.88], ["met5", 2409.4, 282.88],
+    ["met5", 1.0, 337.28], ["met5", 2409.4, 337.28],
+    ["met5", 1.0, 391.68], ["met5", 2409.4, 391.68],
+    ["met5", 1.0, 446.08], ["met5", 2409.4, 446.08],
+    ["met5", 1.0, 500.48], ["met5", 2409.4, 500.48],
+    ["met5", 1.0, 554.88], ["met5", 2409.4, 554.88],
+    ["met5", 1.0, 609.28], ["met5", 2409.4, 609.28],
+    ["met5", 1.0, 663.68], ["met5", 2409.4, 663.68],
+    ["met5", 1.0, 718.08], ["met5", 2409.4, 718.08],
+    ["met5", 1.0, 772.48], ["met5", 2409.4, 772.48],
+    ["met5", 1.0, 826.88], ["met5", 2409.4, 826.88],
+    ["met5", 1.0, 881.28], ["met5", 2409.4, 881.28],
+    ["met5", 1.0, 935.68], ["met5", 2409.4, 935.68],
+    ["met5", 1.0, 990.08], ["met5", 2409.4, 990.08],
+    ["met5", 1.0, 1044.48], ["met5", 2409.4, 1044.48],
+    ["met5", 1.0, 1098.88], ["met5", 2409.4, 1098.88],
+    ["met5", 1.0, 1153.28], ["met5", 2409.4, 1153.28],
+]
+sources.VSS = [
+    ["met5", 1.0, 38.08], ["met5", 2409.4, 38.08],
+    ["met5", 1.0, 92.48], ["met5", 2409.4, 92.48],
+    ["met5", 1.0, 146.88], ["met5", 2409.4, 146.88],
+    ["met5", 1.0, 201.28], ["met5", 2409.4, 201.28],
+    ["met5", 1.0, 255.68], ["met5", 2409.4, 255.68],
+    ["met5", 1.0, 310.08], ["met5", 2409.4, 310.08],
+    ["met5", 1.0, 364.48], ["met5", 2409.4, 364.48],
+    ["met5", 1.0, 418.88], ["met5", 2409.4, 418.88],
+    ["met5", 1.0, 473.28], ["met5", 2409.4, 473.28],
+    ["met5", 1.0, 527.68], ["met5", 2409.4, 527.68],
+    ["met5", 1.0, 582.08], ["met5", 2409.4, 582.08],
+    ["met5", 1.0, 636.48], ["met5", 2409.4, 636.48],
+    ["met5", 1.0, 690.88], ["met5", 2409.4, 690.88],
+    ["met5", 1.0, 745.28], ["met5", 2409.4, 745.28],
+    ["met5", 1.0, 799.68], ["met5", 2409.4, 799.68],
+    ["met5", 1.0, 854.08], ["met5", 2409.4, 854.08],
+    ["met5", 1.0, 908.48], ["met5", 2409.4, 908.48],
+    ["met5", 1.0, 962.88], ["met5", 2409.4, 962.88],
+    ["met5", 1.0, 1017.28], ["met5", 2409.4, 1017.28],
+    ["met5", 1.0, 1071.68], ["met5", 2409.4, 1071.68],
+    ["met5", 1.0, 1126.08], ["met5", 2409.4, 1126.08],
+    ["met5", 1.0, 1180.48], ["met5", 2409.4, 1180.48],
+]

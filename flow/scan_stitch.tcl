@@ -168,16 +168,24 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
     lappend chains [nearest_first [lmap entry [lrange $by_y $first $last] {lindex $entry 0}]]
 }
 
-# Chain ends off synchronizer first stages
+# Chain ends
+# A chain ends on a flop with an asynchronous reset or set that is not a
+# synchronizer's first stage, so scan_out is known as soon as reset acts in
+# functional mode and never comes from a metastable node.
+proc cleared_by_reset {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master findMTerm RESET_B] ne "NULL" || [$master findMTerm SET_B] ne "NULL"}]
+}
+
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     set flops [lindex $chains $chain]
     set end [expr {[llength $flops] - 1}]
     set index $end
-    while {$index >= 0 && [first_stage [lindex $flops $index]]} {
+    while {$index >= 0 && ([first_stage [lindex $flops $index]] || ![cleared_by_reset [lindex $flops $index]])} {
         incr index -1
     }
     if {$index < 0} {
-        error "chain $chain holds only synchronizer first stages"
+        error "chain $chain has no flop with a reset to end on"
     }
     if {$index != $end} {
         set last [lindex $flops $index]

@@ -27,7 +27,20 @@ module kgeo_reset_sync (
     end
 
     // Test bypass
-    assign rst_n = scan_mode ? rst_pin_n : stage[1];
-    assign rst_sync_n = scan_mode ? rst_pin_n : edge_aligned;
+    // Kit multiplexers, so that synthesis cannot fold the pin into the
+    // functional path and let the raw reset reach the synchronous resets.
+    sky130_fd_sc_hd__mux2_1 u_bypass (
+        .A0(stage[1]),
+        .A1(rst_pin_n),
+        .S (scan_mode),
+        .X (rst_n)
+    );
+
+    sky130_fd_sc_hd__mux2_1 u_bypass_sync (
+        .A0(edge_aligned),
+        .A1(rst_pin_n),
+        .S (scan_mode),
+        .X (rst_sync_n)
+    );
 
 endmodule

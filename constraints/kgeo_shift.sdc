@@ -19,6 +19,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 
+# Resets
+# The tester holds both resets released while it shifts, because an asserted
+# reset would clear the chains. Scan mode's reset bypass would otherwise open
+# pin-to-ready paths that no shift cycle uses.
+set_case_analysis 1 [get_ports {rst_core_n rst_reg_n}]
+
 source [file join [file dirname [info script]] kgeo_common.tcl]
 
 # Port budgets, 40% of the period from the mean clock arrival

@@ -7,3 +7,12 @@ place_02b_bands_40_20,place,0.681,0.000,0.259,0,,540565,place_02_outer_bands
 place_02c_bands_60_30,place,0.705,0.000,0.253,0,,545401,place_02_outer_bands
 place_02d_bands_70_40,place,0.746,0.000,0.185,0,,543140,place_02_outer_bands
 place_03_rtl_43559_cells,place,0.658,0.000,0.215,0,,541536,
+route_01a_adjust_45_35_15_15,global route,-1.210,-31.711,0.134,5523,,555555,route_01_first_route
+route_01b_adjust_35_25_10_10,global route,-1.580,-5.510,,1587,,555555,route_01_first_route
+route_01c_adjust_25_20_10_10,global route,-0.770,-5.220,,1075,,555555,route_01_first_route
+route_01d_no_adjustment,finish,-0.044,-0.044,0.095,0,0,575297,route_01_first_route
+route_02a_aim_120,finish,0.214,0.000,0.106,0,0,589633,route_02_clock_tree
+route_02b_aim_140,finish,-0.373,-6.119,0.109,0,0,561933,route_02_clock_tree
+route_02c_clock_path_140,finish,0.235,0.000,0.128,0,0,591078,route_02_clock_tree
+route_03a_repair,finish,0.076,0.000,0.133,0,0,562605,route_03_repair_on_routes
+route_03b_commit_292a8c8,finish,0.235,0.000,0.108,0,0,598167,route_03_repair_on_routes

@@ -4,7 +4,7 @@ design = "design.json"
 
 [files]
 synth = "build/synth/kgeo.v"
-def = "build/flow/kgeo.def"
+def = "build/flow/7_final.def"
 gds = "build/flow/kgeo.gds"
 
 # Modes

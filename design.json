@@ -51,13 +51,24 @@
     "top": "kgeo_tb",
     "files": [
       "model/kgeo_model_pkg.sv",
+      "tb/kgeo_tb_pkg.sv",
       "tb/kgeo_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=burst",
+      "+test=tables",
+      "+test=reset_core",
+      "+test=reset_reg",
+      "+test=reset_both",
+      "+test=attitude",
+      "+test=geometry",
+      "+test=saturation",
+      "+test=overflow"
     ]
   },
   "spec": "doc/specification.rst",

@@ -341,15 +341,18 @@ and are accumulated in 48 bits.
    Szs  = sat24(asr(SAT_Z * kz, 22))
    A    = A0 + h
    a2   = sat24(asr(dx*dx + dy*dy + dzs*dzs, 22))
-   e    = a2 - ONE
+   e    = a2 - ONE                                            (24-bit word)
    B    = sat24(asr(SAT_X*dx + SAT_Y*dy + Szs*dzs, 22))
    Cn   = A*A - SAT_X*SAT_X - SAT_Y*SAT_Y - Szs*Szs           (48 bits)
    Cn24 = sat24(asr(Cn, 22))
    D    = B*B + Cn + e*Cn24                                   (48 bits)
 
-``Cn`` and ``D`` are 48-bit two's complement words, the width of the
-accumulator, so their sums wrap modulo ``2**48``. Satellite positions within
-47,900 km of the Earth's centre never reach the wrap.
+Every sum that the lane accumulates (``a2``, ``B``, ``Cn``, ``D`` and ``t``
+before their shifts) is a 48-bit two's complement word, the width of the
+accumulator, and wraps modulo ``2**48``. Satellite positions within 47,900 km
+of the Earth's centre never reach the wrap in ``Cn`` and ``D``, and only a
+direction longer than about 2.8, which no unit quaternion and no line of sight
+on the detector gives, reaches it in ``a2``, ``B`` and ``t``.
 
 ``D < 0`` or ``B >= 0`` sets ``off_earth``. ``B >= 0`` means that the ray
 points away from the Earth, which a wrong attitude or alignment sign gives,
@@ -459,7 +462,11 @@ hundred metres beyond 70 deg. The CORDIC pair adds up to 13 LSB of
 latitude (about 30 m) near 80 deg and about 7 LSB elsewhere, from the floor
 of the first CORDIC's ``x`` at a small horizontal radius and from the rounded
 angle table.
-The measured figure is recorded in the README with the run that made it.
+Near the sub-satellite point the largest term is the attitude's rounding
+down to Q1.22 before the rotation, which gives about 60 m. The geometry run
+holds every event inside the disc, away from the limb, to 150 m of the
+double-precision result. The measured figure is
+recorded in the README with the run that made it.
 
 Resets
 ------

@@ -1,6 +1,7 @@
 # kgeo: synthesis, layout through placement, and the checks that CI runs
 
 include tools/tools.mk
+include tools/checks.mk
 
 FLOW_DIR := $(BUILD_DIR)/flow
 KIT_DIR := $(FLOW_DIR)/kit
@@ -164,7 +165,7 @@ signoff-early: $(FLOW_DIR)/kgeo_placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/kgeo_placed.def --out $(FLOW_DIR)/so_early
 
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/ci/signoff
 
 # Synthesis through placement, with the stages' own checks: unmatched SDC
 # objects, untimed endpoints, illegal memories and open supplies all stop it.
@@ -174,7 +175,19 @@ ci-flow: place
 ci-equiv: $(FLOW_DIR)/kgeo_placed.v
 	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_DIR)/kgeo_placed.v EQUIV_DIR="$$(cd $(FLOW_DIR) && pwd -P)/equiv"
 
-ci: ci-signoff ci-flow check-flow-selftest check-floorplan check-floorplan-selftest signoff-early ci-equiv
+CI_STEPS := ci-signoff ci-flow check-flow-selftest check-floorplan check-floorplan-selftest \
+	signoff-early ci-equiv checks checks-selftest
+
+# Every step runs, and the last line counts them.
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "step $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(STAMP_DIR) $(LOG_DIR) $(REPORT_DIR)

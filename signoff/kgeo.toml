@@ -53,12 +53,6 @@ from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
 reason = "asserted asynchronously and released through the two-flop reset synchronizers of each domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_reg_n"]
-modes = ["shift"]
-reason = "in scan mode the synchronizers are bypassed and the tester drives every internal reset from the pins"
-
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }

@@ -136,6 +136,95 @@ Cases from a second reading of the plan
        holds events for just over 1 ms.
      - attitude run (early event gives ``att_fallback``), integration notes
 
+Review of the specification
+---------------------------
+
+The specification changes the plan in several places (the attitude store's
+restart and fallback rules, the event-link assumption, the lane program, the
+front end's fixed cycles), so it was reviewed the same way by one reviewer
+who had no part in it and who read only the requirements, the specification
+and the interface description.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 32 8 30 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 14
+     - An event that reaches the block 20 us after detection finds ``d = 0``
+       and falls back. A hold of "just over 1 ms" is also too short when the
+       attitude source delivers 50 us late.
+     - serious
+     - The hold is given as a number, ``1 ms + L + 6.4 us`` (1.057 ms for
+       ``L = 50 us``), in the specification and the integration notes. No
+       extrapolation was added.
+     - attitude run (early event gives ``att_fallback``)
+   * - 15
+     - A sample onto the newest slot (a gap of 256 periods) is written word
+       by word while ``N`` still names it. A fallback lookup between two
+       words reads a torn quaternion.
+     - serious
+     - The store copies the newest sample into registers before the first
+       word is written and serves the fallback from that copy.
+     - attitude run (gap of 256, lookup during the write)
+   * - 16
+     - The specification had no floorplan, clock or power-grid section.
+     - serious
+     - Sections Floorplan, Power grid and Clock structure added, with the
+       sizes derived.
+     - floorplan check in CI
+   * - 17
+     - A ray pointing away from the Earth meets the sphere behind the
+       satellite and is reported as a position with no status bit.
+     - minor
+     - ``B >= 0`` sets ``off_earth``.
+     - geometry run (rays looking away)
+   * - 18
+     - "Events ahead" in the queued-latency bound was undefined. Three
+       events at cycles 0, 15 and 30 give the third 111 cycles.
+     - minor
+     - Defined as events accepted earlier whose lane has not started. The
+       testbench counts every event accepted and not yet delivered, which is
+       looser.
+     - burst run
+   * - 19
+     - With three lanes the front-end limit of two events gives 14 cycles
+       per event, not 13.3.
+     - minor
+     - None, since two lanes are built. The limit would become ``LANES``.
+     - first synthesis count
+   * - 20
+     - The lane program's register table gave ``px``, ``py`` and ``zl`` one
+       cycle early.
+     - minor
+     - Table corrected.
+     - lane unit testbench
+   * - 21
+     - The error budget understated the amplification of ``B``'s
+       truncation away from the sub-satellite point.
+     - minor
+     - Text corrected with the figures against latitude, and a 150 m bound
+       inside the disc.
+     - geometry run (``position_error_m``)
+   * - 22
+     - A replay of three recent samples (periods 99, 100, 101 with
+       ``N = 101``) restarted the store and threw the history away.
+     - minor
+     - Only samples at least 256 periods behind the newest count towards a
+       restart, and the rules that end a run are stated.
+     - attitude run (wrong tag, replay)
+   * - 23
+     - Alignment writes during composition, constant writes while events
+       flow, slot 255's pair and the satellite radius limit were not stated.
+     - minor
+     - Stated in the interface description and the specification (stop the
+       link first, slot ``k + 1`` modulo 256, radius up to 47,900 km).
+     - tables run
+
 Checked and found sound
 -----------------------
 

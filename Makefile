@@ -191,3 +191,27 @@ ci:
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(STAMP_DIR) $(LOG_DIR) $(REPORT_DIR)
+
+# Whole sign-off
+# From a clean checkout: synthesis to GDS, the sign-off command, then the
+# project's own checks on the routed netlist. Every part runs, and the last
+# line counts them.
+SIGNOFF_STEPS := signoff-run signoff-checks check-floorplan clock-report
+SIGNOFF_OUT := $(BUILD_DIR)/signoff/kgeo
+
+.PHONY: signoff signoff-run signoff-checks
+signoff: gds
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "step $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
+
+signoff-checks:
+	$(MAKE) --no-print-directory checks CHECK_PLACED_NETLIST=$(FLOW_DIR)/7_final.v

@@ -16,3 +16,4 @@ route_02b_aim_140,finish,-0.373,-6.119,0.109,0,0,561933,route_02_clock_tree
 route_02c_clock_path_140,finish,0.235,0.000,0.128,0,0,591078,route_02_clock_tree
 route_03a_repair,finish,0.076,0.000,0.133,0,0,562605,route_03_repair_on_routes
 route_03b_commit_292a8c8,finish,0.235,0.000,0.108,0,0,598167,route_03_repair_on_routes
+signoff_01_first_layout_checks,signoff,0.547,0.000,0.103,0,11,581433,signoff_01_first_layout_checks

@@ -1223,6 +1223,7 @@ module kgeo_tb;
     int corner_hits = 0;
     int away_seen = 0;
     int geometry_stage = 0;
+    int top_pair_rays = 0;
 
     function automatic void compare_geometry(sb_entry entry, bit [95:0] got);
         int period;
@@ -1870,6 +1871,7 @@ module kgeo_tb;
     task automatic run_attitude();
         int unsigned words[5];
         int unsigned list[$];
+        int newest;
         use_cells('{12, 12, 12, 18, 18, 16});
         configure(90.0);
         foreach (cells_i[k]) begin
@@ -1883,9 +1885,16 @@ module kgeo_tb;
         reg_check(ADDR_STATUS);
         reg_check(ADDR_ATT_NEWEST);
 
-        // Neighbouring samples of opposite sign
+        // Neighbouring samples of opposite sign. The first is written while
+        // events stream in, so that lookups meet the store between its first
+        // and its last word, with no sample held yet.
         sign_mode = 1;
         att_gap_percent = 30;
+        for (int k = 0; k < 40; k++) begin
+            offer(make_event(299, rand_range(0, 1023), 32 * 12 + rand_range(0, 31),
+                             32 * 12 + rand_range(0, 31)), 0, 1);
+        end
+        core_cycles(rand_range(40, 60));
         for (int p = 300; p <= 305; p++) begin
             queue_sample(p);
         end
@@ -2029,7 +2038,116 @@ module kgeo_tb;
         events_of(4194302, 3, 15);
         events_of(4194301, 2, 15);
         wait_idle();
+
+        // A restart run whose third sample is exactly 256 periods behind
+        newest = int'(model.att.newest);
+        for (int p = newest - 258; p <= newest - 256; p++) begin
+            make_sample(p & 32'h3FFFFF, words);
+            list = '{words[0], words[1], words[2], words[3], words[4]};
+            queue_raw(list);
+        end
+        wait_attitude_idle();
+        core_cycles(SAMPLE_SETTLE + 4);
+        reg_check(ADDR_ATT_DROPPED);
+        reg_check(ADDR_ATT_NEWEST);
+        events_of((newest - 257) & 32'h3FFFFF, 2, 15);
+        wait_idle();
+
+        // Nine samples after the restart, then one event in every group of
+        // eight slots that holds no valid pair: each must fall back
+        newest = int'(model.att.newest);
+        for (int p = newest + 1; p <= newest + 9; p++) begin
+            queue_sample(p);
+        end
+        wait_settled(newest + 9);
+        for (int group = 0; group < 32; group++) begin
+            int slot;
+            int period;
+            int row;
+            int col;
+            slot = 8 * group + 3;
+            period = newest + 9 - ((newest + 9 - slot) & 255);
+            if (newest + 9 - period < 11) begin
+                continue;
+            end
+            random_pixel(row, col);
+            offer(make_event(period, rand_range(0, 1023), row, col), 0, 1);
+        end
+        wait_idle();
+
+        // A gap of 1027 periods clears every valid bit, so the old samples
+        // 1024 periods back never pair up again
+        newest = int'(model.att.newest);
+        queue_sample((newest + 1027) & 32'h3FFFFF);
+        wait_settled((newest + 1027) & 32'h3FFFFF);
+        reg_check(ADDR_ATT_NEWEST);
+        for (int k = 1; k <= 4; k++) begin
+            events_of((newest + 1024 - k) & 32'h3FFFFF, 2, 15);
+        end
+        wait_idle();
     endtask
+
+    // Discriminant D and B of the solver lane for an event, from the
+    // arithmetic of the specification and the present state
+    function automatic void lane_terms(bit [63:0] ev, output longint d, output longint b);
+        int q[4];
+        bit [1:0] status;
+        int row;
+        int col;
+        int i0, j0, i1, j1;
+        int x;
+        int y;
+        int dx, dy, dz;
+        longint h;
+        longint sx, sy, sz;
+        longint kz, dzs, szs, radius, a2, e, cn, cn24;
+
+        model.lookup(model.att, ev[63:32], q, status);
+        row = int'(ev[31:22]);
+        col = int'(ev[21:12]);
+        i0 = row >> 5;
+        j0 = col >> 5;
+        i1 = (i0 < 31) ? i0 + 1 : 31;
+        j1 = (j0 < 31) ? j0 + 1 : 31;
+        model_los(row, col, int'(model.center_col), int'(model.center_row), int'(model.pixel_scale),
+                  int'(sext24(longint'(model.distortion))), int'(model.knot[32 * i0 + j0]),
+                  int'(model.knot[32 * i0 + j1]), int'(model.knot[32 * i1 + j0]),
+                  int'(model.knot[32 * i1 + j1]), x, y);
+        model_rotate(q, x, y, dx, dy, dz);
+        h = longint'(model.height[(row >> 4) * 32 + (col >> 5)] * model.height_scale) & 64'hFFFF;
+        sx = sext24(longint'(model.sat_x));
+        sy = sext24(longint'(model.sat_y));
+        sz = sext24(longint'(model.sat_z));
+
+        kz = sat24(KZ0 - asr(h * KZ1, 24));
+        dzs = sat24(asr(longint'(dz) * kz, 22));
+        szs = sat24(asr(sz * kz, 22));
+        radius = A0 + h;
+        a2 = sat24(asr(sext48(longint'(dx) * dx + longint'(dy) * dy + dzs * dzs), 22));
+        e = sext24(a2 - ONE);
+        b = sat24(asr(sext48(sx * dx + sy * dy + szs * dzs), 22));
+        cn = sext48(radius * radius - sx * sx - sy * sy - szs * szs);
+        cn24 = sat24(asr(cn, 22));
+        d = sext48(b * b + cn + e * cn24);
+    endfunction
+
+    // Pixel of a corner cell whose ray has D in [2**31, 2**31 + 2**30): the
+    // leading pair of D is {D[31], D[30]} = 2'b10
+    function automatic bit find_top_pair(int corner, int period, output int row, output int col);
+        longint d;
+        longint b;
+        for (int r = 0; r < 32; r++) begin
+            for (int c = 0; c < 32; c++) begin
+                row = (corner / 2 == 0) ? 992 + r : r;
+                col = (corner % 2 == 0) ? 992 + c : c;
+                lane_terms(make_event(period, 0, row, col), d, b);
+                if (b < 0 && d >= (64'sd1 <<< 31) && d < (64'sd3 <<< 30)) begin
+                    return 1'b1;
+                end
+            end
+        end
+        return 1'b0;
+    endfunction
 
     // Pixel on the corner diagonal of a corner cell whose result has the
     // given status bit
@@ -2110,14 +2228,28 @@ module kgeo_tb;
                     offer(make_event(period, 0, row, col), 0, 1);
                 end
             end
+
+            // Limb rays and rays with D just above 2**31, each offered twice
+            // in a row. A saturated block hands events to the two lanes in
+            // turn, so one copy reaches each lane.
+            for (int corner = 0; corner < 4; corner++) begin
+                if (find_pixel(corner, STATUS_LIMB, 1'b1, period, row, col)) begin
+                    repeat (2) offer(make_event(period, 0, row, col), 0, 1);
+                end
+                if (find_top_pair(corner, period, row, col)) begin
+                    repeat (2) offer(make_event(period, 0, row, col), 0, 1);
+                    top_pair_rays++;
+                end
+            end
         end
         wait_idle();
         geometry_on = 1'b0;
         $display("geometry: %0d events inside the disc, %0d off the Earth (%0d looking away), %0d at the limb, %0d at the last corner on the Earth",
                  error_events, off_earth_seen, away_seen, limb_seen, corner_hits);
         $display("FIGURE position_error_m %0.1f", worst_error);
+        $display("geometry: %0d rays with D in [2**31, 2**31 + 2**30)", top_pair_rays);
         if (error_events < 50 || off_earth_seen == 0 || limb_seen == 0 || corner_hits == 0 ||
-            away_seen < 20) begin
+            away_seen < 20 || top_pair_rays == 0) begin
             fail("geometry run missed part of its scene");
         end
 

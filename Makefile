@@ -119,6 +119,11 @@ check-floorplan: $(FLOW_DIR)/kgeo_placed.def $(REPORT_DIR)/scan_chains.rpt
 	$(CHECK_FLOORPLAN) --def $(FLOW_DIR)/kgeo_placed.def --pin-order $(PIN_ORDER) \
 		--chains $(REPORT_DIR)/scan_chains.rpt
 
+# The utilization target is the routed design's, so sign-off checks that one.
+check-floorplan-routed: $(FLOW_DIR)/7_final.def $(REPORT_DIR)/scan_chains.rpt
+	$(CHECK_FLOORPLAN) --def $(FLOW_DIR)/7_final.def --pin-order $(PIN_ORDER) \
+		--chains $(REPORT_DIR)/scan_chains.rpt
+
 # Each bad input must fail the check, on the item that it breaks.
 define expect_failure
 	@if $(CHECK_FLOORPLAN) $(2) > $(LOG_DIR)/selftest.log 2>&1; then \
@@ -196,7 +201,7 @@ clean-flow:
 # From a clean checkout: synthesis to GDS, the sign-off command, then the
 # project's own checks on the routed netlist. Every part runs, and the last
 # line counts them.
-SIGNOFF_STEPS := signoff-run signoff-checks check-floorplan clock-report
+SIGNOFF_STEPS := signoff-run signoff-checks check-floorplan-routed clock-report
 SIGNOFF_OUT := $(BUILD_DIR)/signoff/kgeo
 
 .PHONY: signoff signoff-run signoff-checks

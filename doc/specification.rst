@@ -525,11 +525,12 @@ The ``shift`` mode runs both clocks at 20 MHz with ``scan_en`` and
 Floorplan
 ---------
 
-The eight memories take 1.74 mm2 and the logic about 0.54 mm2 of cells and
-taps at placement, so the core left by the memories must be about 1.2 mm2 for
-45% utilization. With the memories the core comes to about 2.9 mm2, which a
-2:1 rectangle gives as 2,390 x 1,195 um. The outline is set once more at RTL
-freeze from the routed area.
+The eight memories take 1.74 mm2 and the logic about 0.60 mm2 of cells and
+taps once routed, so the core left by the memories must be about 1.32 mm2 for
+45% utilization. With the memories the core comes to about 3.06 mm2, which a
+2:1 rectangle gives as 2,474.8 x 1,237.6 um. A margin of about 10 um on every
+side makes the die 2,495.04 x 1,259.36 um, or 3,142,154 um2. The outline was
+set at RTL freeze from the routed area.
 
 Only one split of the memories fits the width. Each row holds one attitude
 memory, two knot banks and one height memory, 2,098 um of macros, and the two
@@ -539,7 +540,7 @@ rows face each other across a central street that holds most of the logic.
 
     north edge:  att_*  |  ev_*  |  res_*                  (199 pins)
    +---------------------------------------------------------------+
-   |  north band (86 um): link registers, event and result buffers  |
+   |  north band (82 um): link registers, event and result buffers  |
    |     +----------+   +---------+   +---------+   +---------+     |
    | reg |att_even  |   |knot_ee  |   |knot_eo  |   |height_lo|     |
    | port|R0        |   |R0       |   |R0       |   |R0       |     |
@@ -558,19 +559,19 @@ lower row MX, so the data pins face the street and the control pins face the
 channel to the west. The floorplan script reads the pin sides from the LEF
 views and chooses the orientation itself.
 
-=====================  ===========  ===============================================
+=====================  ===========  ==========================================================================
 region                 size         contents
-=====================  ===========  ===============================================
+=====================  ===========  ==========================================================================
 west strip             80 um        register port, configuration unit, west pins
-channels               53 um        each memory's control pins, north-south traffic
-north band             86 um        link registers, event and result buffers
-street                 195-292 um   line of sight, rotation, lanes, CORDIC pair
+channels               74 um        each memory's control pins, north-south traffic (25% cap during placement)
+north band             82 um        link registers, event and result buffers
+street                 244-341 um   line of sight, rotation, lanes, CORDIC pair
 south gap              15-20 um     taps and fill only (30% cap during placement)
-=====================  ===========  ===============================================
+=====================  ===========  ==========================================================================
 
 Each row sits flush with its outer band, so the shorter memories widen the
-street in front of them (195 um at the height memories, 260 um at the attitude
-memories, 292 um at the knot banks). Every memory's top edge lies 0.8 um above
+street in front of them (244 um at the height memories, 308 um at the attitude
+memories, 341 um at the knot banks). Every memory's top edge lies 0.8 um above
 a multiple of 6.9 um, where its pins line up with the router's tracks. Halos of
 8 x 6 um surround the memories, soft blockages 30 um deep keep the placer out
 of the channel mouths, and no row between a memory and an edge or another
@@ -595,12 +596,14 @@ The drop budget is 3% of 1.8 V (54 mV) per rail, shared with the processor's
 own grid. Eight memories at 6 mW and about 40 mW of logic draw about 88 mW,
 49 mA per rail. With 22 met5 straps per net, each carries 2.2 mA. A strap fed
 at both ends with an even load drops ``I * R / 8`` at its middle. With
-0.0285 ohm per square over 2,410 um at 3.2 um width, ``R`` is 21.5 ohm, so the
-drop is 5.9 mV. met4 fed every 54.4 um stays under 0.1 mV even at three times
+0.0285 ohm per square over 2,495 um at 3.2 um width, ``R`` is 22.2 ohm, so the
+drop is 6.1 mV. met4 fed every 54.4 um stays under 0.1 mV even at three times
 the average density, and met1 under 0.01 mV. The block so takes about 6 mV of
 the 54 mV, which leaves room for a logic estimate three times too low and
 gives most of the budget to the processor. The 27.2 um met4 pitch puts a strap
-of each net in every 53 um channel.
+of each net in every 74 um channel. The sign-off drop analysis of the routed
+design, fed at the straps' west and east ends, gives 5.4 mV (0.30%) on the
+workload's 81.6 mW.
 
 Clock structure
 ---------------

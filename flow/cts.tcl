@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set block [ord::get_db_block]
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 
 # Corners
 # setup.tcl loads the slow corner. The fast one joins it here, with the

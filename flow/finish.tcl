@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set block [ord::get_db_block]
 set_routing_layers -signal met1-met4 -clock met3-met4
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
 
 # Corners
 # The typical corner joins for the final report, where the clock slew limit

@@ -5,11 +5,11 @@ source [file join [file dirname [info script]] setup.tcl]
 set block [ord::get_db_block]
 
 # Outline
-# About 45% utilization in a 2:1 core. The outline is fixed at RTL freeze
-# from the measured cell area, so these two numbers are the only ones to move.
-# CORE_WIDTH and CORE_HEIGHT in the environment try another outline.
-set core_width 2390
-set core_height 1195
+# A 2:1 core in which the routed cells and taps of the RTL freeze, about
+# 596,000 um2, take 45% of the area that the memories leave. CORE_WIDTH and
+# CORE_HEIGHT in the environment try another outline.
+set core_width 2475
+set core_height 1238
 if {[info exists ::env(CORE_WIDTH)]} {
     set core_width $::env(CORE_WIDTH)
 }
@@ -212,6 +212,7 @@ proc soft_blockage {block x0 y0 x1 y1} {
     $blockage setSoft
 }
 
+set channels {}
 foreach insts [list $upper_insts $lower_insts] {
     for {set i 0} {$i < [llength $insts]} {incr i} {
         set box [[lindex $insts $i] getBBox]
@@ -228,6 +229,7 @@ foreach insts [list $upper_insts $lower_insts] {
         }
         soft_blockage $block $x0 $bottom $x1 [expr {$bottom + $mouth_depth}]
         soft_blockage $block $x0 [expr {$top - $mouth_depth}] $x1 $top
+        lappend channels [list $x0 [expr {$bottom + $mouth_depth}] $x1 [expr {$top - $mouth_depth}]]
     }
 }
 
@@ -250,6 +252,17 @@ foreach inst $lower_insts {
     set gap_top [expr {min($gap_top, [ord::dbu_to_microns [[$inst getBBox] yMin]])}]
 }
 partial_blockage $block [expr {$core_x0 + $west_strip}] $core_y0 $core_x1 $gap_top $south_gap_density
+
+# Channels
+# Street logic that global placement spreads into a channel talks back to the
+# street over the channel's own vertical tracks. Those then fill up at the
+# mouth, and a net that starts there is taken round a row of memories. The
+# cap leaves the channels to routing, the memories' ties and the drivers of
+# their control pins.
+set channel_density 25
+foreach channel $channels {
+    partial_blockage $block {*}$channel $channel_density
+}
 
 # Pins
 # North edge from west to east and west edge from north to south, in the

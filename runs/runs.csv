@@ -17,3 +17,6 @@ route_02c_clock_path_140,finish,0.235,0.000,0.128,0,0,591078,route_02_clock_tree
 route_03a_repair,finish,0.076,0.000,0.133,0,0,562605,route_03_repair_on_routes
 route_03b_commit_292a8c8,finish,0.235,0.000,0.108,0,0,598167,route_03_repair_on_routes
 signoff_01_first_layout_checks,signoff,0.547,0.000,0.103,0,11,581433,signoff_01_first_layout_checks
+route_04a_channel_cap,finish,0.442,0.000,0.100,0,0,595845,route_04_channels_and_outline
+route_04b_outline_2475,finish,0.339,0.000,0.138,0,15,593966,route_04_channels_and_outline
+route_04c_and2_0_padding,finish,0.437,0.000,0.140,0,0,596701,route_04_channels_and_outline

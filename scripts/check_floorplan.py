@@ -131,6 +131,8 @@ def read_def(path):
         "nets": {}, "special_layers": set(), "blockages": [],
     }
     for section, words in def_statements(path):
+        if not words:
+            continue
         if section is None:
             if words[0] == "UNITS":
                 design["units"] = int(words[3])

@@ -20,3 +20,4 @@ signoff_01_first_layout_checks,signoff,0.547,0.000,0.103,0,11,581433,signoff_01_
 route_04a_channel_cap,finish,0.442,0.000,0.100,0,0,595845,route_04_channels_and_outline
 route_04b_outline_2475,finish,0.339,0.000,0.138,0,15,593966,route_04_channels_and_outline
 route_04c_and2_0_padding,finish,0.437,0.000,0.140,0,0,596701,route_04_channels_and_outline
+signoff_02_whole,signoff,0.759,0.000,0.124,0,0,576301,signoff_02_whole

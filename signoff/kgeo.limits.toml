@@ -115,3 +115,8 @@ max = 20.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 110
+
+# outline set at RTL freeze: 45% utilization in a 2:1 core, die 2,495.04 x 1,259.36 um
+[[goal]]
+figure = "die_area_um2"
+max = 3142200

@@ -116,12 +116,13 @@ CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --lef $(LEF_FILES) \
 	--flow flow/floorplan.tcl flow/place.tcl flow/reports.tcl --limits $(LIMITS)
 
 check-floorplan: $(FLOW_DIR)/kgeo_placed.def $(REPORT_DIR)/scan_chains.rpt
-	$(CHECK_FLOORPLAN) --def $(FLOW_DIR)/kgeo_placed.def --pin-order $(PIN_ORDER) \
+	$(CHECK_FLOORPLAN) --stage placed --def $(FLOW_DIR)/kgeo_placed.def --pin-order $(PIN_ORDER) \
 		--chains $(REPORT_DIR)/scan_chains.rpt
 
-# The utilization target is the routed design's, so sign-off checks that one.
+# The utilization target is the routed design's. The placed design has its
+# own bounds, lower by the area that the trees and repairs add.
 check-floorplan-routed: $(FLOW_DIR)/7_final.def $(REPORT_DIR)/scan_chains.rpt
-	$(CHECK_FLOORPLAN) --def $(FLOW_DIR)/7_final.def --pin-order $(PIN_ORDER) \
+	$(CHECK_FLOORPLAN) --stage routed --def $(FLOW_DIR)/7_final.def --pin-order $(PIN_ORDER) \
 		--chains $(REPORT_DIR)/scan_chains.rpt
 
 # Each bad input must fail the check, on the item that it breaks.
@@ -134,13 +135,19 @@ define expect_failure
 endef
 
 check-floorplan-selftest: $(FLOW_DIR)/kgeo_placed.def $(REPORT_DIR)/scan_chains.rpt
-	$(call expect_failure,pin_order.north,--def $(FLOW_DIR)/kgeo_placed.def \
+	$(call expect_failure,pin_order.north,--stage placed --def $(FLOW_DIR)/kgeo_placed.def \
 		--pin-order tests/cases/kgeo_pin_order_swapped.txt --chains $(REPORT_DIR)/scan_chains.rpt)
 	python3 scripts/swap_chain_flops.py 3 < $(REPORT_DIR)/scan_chains.rpt > $(REPORT_DIR)/scan_chains_swapped.rpt
-	$(call expect_failure,scan_chain.3.stitch,--def $(FLOW_DIR)/kgeo_placed.def \
+	$(call expect_failure,scan_chain.3.stitch,--stage placed --def $(FLOW_DIR)/kgeo_placed.def \
 		--pin-order $(PIN_ORDER) --chains $(REPORT_DIR)/scan_chains_swapped.rpt)
 	sed '/u_knot_oe\.u_macro sky130_sram/s/ FS ;$$/ N ;/' $(FLOW_DIR)/kgeo_placed.def > $(REPORT_DIR)/kgeo_flipped.def
-	$(call expect_failure,orientation.u_knot_oe,--def $(REPORT_DIR)/kgeo_flipped.def \
+	$(call expect_failure,orientation.u_knot_oe,--stage placed --def $(REPORT_DIR)/kgeo_flipped.def \
+		--pin-order $(PIN_ORDER) --chains $(REPORT_DIR)/scan_chains.rpt)
+	@# 7,300 gates at drive 4, and the placed design against the routed bounds
+	sed -E 's/__(o21ai|a22oi|a21oi|o22ai)_1 /__\1_4 /' $(FLOW_DIR)/kgeo_placed.def > $(REPORT_DIR)/kgeo_upsized.def
+	$(call expect_failure,utilization.placed,--stage placed --def $(REPORT_DIR)/kgeo_upsized.def \
+		--pin-order $(PIN_ORDER) --chains $(REPORT_DIR)/scan_chains.rpt)
+	$(call expect_failure,utilization.routed,--stage routed --def $(FLOW_DIR)/kgeo_placed.def \
 		--pin-order $(PIN_ORDER) --chains $(REPORT_DIR)/scan_chains.rpt)
 
 # Each bad input must stop the flow with its stage's own message. These runs

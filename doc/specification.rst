@@ -532,6 +532,13 @@ taps once routed, so the core left by the memories must be about 1.32 mm2 for
 side makes the die 2,495.04 x 1,259.36 um, or 3,142,154 um2. The outline was
 set at RTL freeze from the routed area.
 
+The 45% target (43 to 47%) is the routed design's. Clock trees, repair and
+hold buffers are added after placement, about 48,000 um2 in the layout at RTL
+freeze (548,560 um2 of cells placed, 596,701 um2 routed, out of the 1,324,339
+um2 that the memories leave). That is 3.6 points of utilization, so the
+placed design is held to 39.4 to 43.4%. A placed design above that band would
+route above 47%, and one below it would route under 43%.
+
 Only one split of the memories fits the width. Each row holds one attitude
 memory, two knot banks and one height memory, 2,098 um of macros, and the two
 rows face each other across a central street that holds most of the logic.

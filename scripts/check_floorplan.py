@@ -9,6 +9,7 @@ import tomllib
 
 # Targets of the floorplan, in microns unless marked
 UTILIZATION_PCT = (43.0, 47.0)
+ADDED_AFTER_PLACEMENT_UM2 = 48000.0
 ASPECT = (1.96, 2.04)
 UPPER_ROW = ["u_att_even", "u_knot_ee", "u_knot_eo", "u_height_lo"]
 LOWER_ROW = ["u_att_odd", "u_knot_oe", "u_knot_oo", "u_height_hi"]
@@ -207,6 +208,7 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--flow", nargs="+", required=True, help="the flow's Tcl scripts")
     parser.add_argument("--limits", required=True)
+    parser.add_argument("--stage", choices=("placed", "routed"), required=True)
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
@@ -353,9 +355,18 @@ def main():
             macro_area += width * height
         elif not NOT_COUNTED.search(component["master"]):
             cell_area += width * height
-    utilization = 100.0 * cell_area / (core_width * core_height - macro_area)
-    results.check("utilization", UTILIZATION_PCT[0] <= utilization <= UTILIZATION_PCT[1],
-                  f"{utilization:.2f}% of the core left by the memories, plan {UTILIZATION_PCT[0]:.0f} to {UTILIZATION_PCT[1]:.0f}%")
+    free_area = core_width * core_height - macro_area
+    utilization = 100.0 * cell_area / free_area
+
+    # The clock trees, repair and hold buffers come after placement, so the
+    # placed design is held to the routed bounds less the area that they add.
+    low, high = UTILIZATION_PCT
+    if args.stage == "placed":
+        added = 100.0 * ADDED_AFTER_PLACEMENT_UM2 / free_area
+        low, high = low - added, high - added
+    results.check(f"utilization.{args.stage}", low <= utilization <= high,
+                  f"{utilization:.2f}% ({cell_area:,.0f} of {free_area:,.0f} um2 left by the memories), "
+                  f"{args.stage} bounds {low:.1f} to {high:.1f}%")
 
     # Pins
     order = collections.defaultdict(list)

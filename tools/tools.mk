@@ -5,6 +5,17 @@ LAYOUT_TOOL := laypnr
 SIM_TOOL    := poppy
 EQUIV_TOOL  := eqcheck
 
+# Every command that the build, the checks and sign-off need on PATH
+REQUIRED_TOOLS := $(SYNTH_TOOL) $(LAYOUT_TOOL) $(SIM_TOOL) $(EQUIV_TOOL) signoff openroad yosys verilator klayout
+
+.PHONY: tools-present
+tools-present:
+	@missing=0; \
+	for tool in $(REQUIRED_TOOLS); do \
+		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; missing=1; }; \
+	done; \
+	test $$missing -eq 0
+
 BUILD_DIR ?= build
 LANES ?= 2
 SYNTH_THREADS ?= 4

@@ -94,6 +94,9 @@ $(FLOW_DIR)/4_place.odb $(FLOW_DIR)/kgeo_placed.def $(FLOW_DIR)/kgeo_placed.v $(
 # Clock trees, routing and the final views
 -include flow/backend.mk
 
+# Updated kit of the ECO
+include eco/kit.mk
+
 # Reports and picture
 reports: $(REPORT_DIR)/place_summary.txt
 
@@ -188,7 +191,7 @@ ci-equiv: $(FLOW_DIR)/kgeo_placed.v
 	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_DIR)/kgeo_placed.v EQUIV_DIR="$$(cd $(FLOW_DIR) && pwd -P)/equiv"
 
 CI_STEPS := ci-signoff ci-flow check-flow-selftest check-floorplan check-floorplan-selftest \
-	signoff-early ci-equiv checks checks-selftest
+	signoff-early ci-equiv checks checks-selftest eco-kit check-withdrawn-selftest
 
 # Every step runs, and the last line counts them.
 ci:

@@ -622,6 +622,148 @@ stage. ``clk_reg`` serves the register port's 86 registers in the west strip.
 Port budgets count from the mean clock arrival at the registers, so the
 constraints are read again once the trees are built.
 
+Kit update
+----------
+
+The kit release that follows the frozen design withdraws a set of cells and
+raises the unit capacitance of met1 to met4 by 15%. The ECO is built against
+copies of the installed kit views that carry both changes. At build time
+``eco/kit_update.py`` writes them to ``build/eco/kit`` (``make eco-kit``), and
+nothing of the kit is committed. The script only removes cells and raises
+values, so the kit's decks still apply to the result. It stops when a view is
+missing, when a cell pattern matches nothing, when a capacitance entry that it
+expects is absent, or when a copy would still name a withdrawn cell.
+
+Withdrawn cells
+~~~~~~~~~~~~~~~
+
+The list is read from the typical Liberty by pattern, not typed in. Every
+drive of the three-input XOR and XNOR and of the four-input multiplexer goes.
+Of the inverting AOI and OAI cells (names ending in ``oi_1`` or ``ai_1``), the
+ones whose function has four or more inputs go, with the inputs counted from
+the Liberty's input pins. The kit gives 28 cells, each with the prefix
+``sky130_fd_sc_hd__``:
+
+============  =======================================================  ======
+family        cells                                                    inputs
+============  =======================================================  ======
+XOR3, XNOR3   ``xor3_1``, ``xor3_2``, ``xor3_4``, ``xnor3_1``,         3
+              ``xnor3_2``, ``xnor3_4``
+MUX4          ``mux4_1``, ``mux4_2``, ``mux4_4``                       6
+AOI, drive 1  ``a211oi_1``, ``a22oi_1``, ``a2bb2oi_1``, ``a31oi_1``    4
+AOI, drive 1  ``a2111oi_1``, ``a221oi_1``, ``a311oi_1``, ``a32oi_1``,  5
+              ``a41oi_1``
+AOI, drive 1  ``a222oi_1``                                             6
+OAI, drive 1  ``o211ai_1``, ``o22ai_1``, ``o2bb2ai_1``, ``o31ai_1``    4
+OAI, drive 1  ``o2111ai_1``, ``o221ai_1``, ``o311ai_1``, ``o32ai_1``,  5
+              ``o41ai_1``
+============  =======================================================  ======
+
+The three-input AOI and OAI cells (``a21oi_1``, ``a21boi_1``, ``o21ai_1``,
+``o21bai_1``) stay, as do drives 2 and 4 of every AOI and OAI cell. The
+removed cells leave the three Liberty corners and the cell LEF, and the script
+writes the list to ``withdrawn.txt``.
+
+Two drive-0 variants of withdrawn cells, ``a2111oi_0`` and ``o311ai_0``, stay
+in the kit, because the release names drive 1 only and the script removes
+nothing else. The ECO still keeps them out of use (``dont_use.txt``) because
+each is weaker than the drive-1 cell that it would replace. In the typical
+Liberty the output of ``a2111oi_0`` is limited to 0.0211 pF against 0.0311 pF
+for ``a2111oi_1``, and that of ``o311ai_0`` to 0.0293 pF against 0.0458 pF for
+``o311ai_1``. The script stops if a drive-0 cell is not the weaker of the two.
+
+Capacitance
+~~~~~~~~~~~
+
+The factor of 1.15 goes to every view that models wires on met1 to met4, and
+to nothing else:
+
+=====================  ===============================================  ==========================================
+view                   raised                                           left as it is
+=====================  ===============================================  ==========================================
+Liberty, three         nothing                                          pin capacitances, which belong to the
+corners                                                                 cells and are not metal capacitance
+technology LEF         ``CAPACITANCE CPERSQDIST`` and                   li1, met5, resistance, vias
+                       ``EDGECAPACITANCE`` of met1 to met4
+layer RC of placement  ``-capacitance`` of the ``set_layer_rc`` lines   li1, met5, resistance, vias
+and routing            for met1 to met4
+extraction rules,      coupling and fringe columns of every             distance and resistance columns, the
+min, nom and max       ``OVER``, ``UNDER``, ``DIAGUNDER`` and           ``RESOVER`` tables, metals 1 and 6
+                       over-under table of metals 2 to 5
+=====================  ===============================================  ==========================================
+
+The extraction rules count li1 as metal 1 (``LayerCount 6``), so met1 to met4
+are metals 2 to 5. The script confirms this by matching each metal's table
+width with the layer width in the technology LEF (0.17, 0.14, 0.14, 0.3, 0.3
+and 1.6 um). A row of a capacitance table gives the spacing to the neighbour,
+the coupling capacitance to it, the fringe capacitance to the layers above and
+below, and the resistance per unit length. Only the two capacitance columns
+are raised. The diagonal tables hold their value in the fringe column and get
+the same factor. A table belongs to the wire being extracted, so a met1 wire
+over li1 (``Metal 2 OVER 1``) is raised, while an li1 wire under met1
+(``Metal 1 UNDER 2``) is not. The ``RESOVER`` tables hold resistance only.
+
+=========================================  ===============  =================
+value                                      installed        updated
+=========================================  ===============  =================
+met1 ``CAPACITANCE CPERSQDIST``            25.7784E-6       29.64516E-6
+met1 ``EDGECAPACITANCE``                   40.567E-6        46.65205E-6
+met4 ``CAPACITANCE CPERSQDIST``            8.41537E-6       9.6776755E-6
+met1 ``set_layer_rc -capacitance``         1.72375E-04      1.9823125E-04
+met3 ``set_layer_rc -capacitance``         2.14962E-04      2.472063E-04
+nom rules, metal 2 over 0 at 0.14 um,      0.000105491      0.00012131465
+coupling
+nom rules, metal 2 over 0 at 0.14 um,      9.52417e-06      1.09527955e-05
+fringe
+=========================================  ===============  =================
+
+Each set of rules has 1,142 raised values in 658 rows. The frozen routed
+layout, extracted with the installed and the updated nom rules, shows 15.1%
+more net capacitance in total, with a median net at 15.0%.
+
+Withdrawn cells in the frozen design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The frozen routed netlist holds 4,980 instances of 21 withdrawn cells among
+its 181,185 components (fill and taps included). Almost three quarters are
+``a22oi_1`` and ``o22ai_1``. There is no ``mux4`` at all, and only ten
+three-input XOR and XNOR cells remain. The instances are spread over every
+unit, and the two lanes hold 1,238 of them. The synthesized netlist holds
+5,613 (110 of them XOR3 and XNOR3), and the layout flow's remapping and repair
+account for the difference.
+
+============  =========
+cell          instances
+============  =========
+a22oi_1       2,063
+o22ai_1       1,521
+a221oi_1      420
+o221ai_1      270
+o2bb2ai_1     199
+a31oi_1       123
+o211ai_1      119
+a2bb2oi_1     88
+a32oi_1       42
+a211oi_1      33
+o2111ai_1     33
+o31ai_1       24
+o32ai_1       19
+o41ai_1       7
+xnor3_1       7
+a41oi_1       5
+o311ai_1      3
+a311oi_1      1
+xnor3_2       1
+xnor3_4       1
+xor3_1        1
+total         4,980
+============  =========
+
+``scripts/check_withdrawn.py`` finds these instances in a netlist or a placed
+DEF and fails on any of them, and ``--by-unit`` breaks them down by unit and
+cell. The ECO's netlists and layout are checked with it against
+``withdrawn.txt``.
+
 Module boundaries
 -----------------
 

@@ -1,0 +1,5 @@
+module kgeo(a, y);
+  input a;
+  output y;
+  assign y = a;
+endmodule

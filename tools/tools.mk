@@ -104,3 +104,36 @@ equiv-selftest: $(EQUIV_NETLIST)
 	    echo "equiv-selftest: the changed netlist was proved equal"; exit 1; fi
 	grep -q 'NOT-EQUIVALENT (exit 1)' $(EQUIV_DIR)/eqcheck.out
 	@echo "equiv-selftest: the changed netlist fails as it should"
+
+# Equivalence of the ECO's netlist with the frozen one
+# Both are layout netlists with the same scan chains, so every port stays and
+# registers are paired one to one. The kit's own Liberty holds the withdrawn
+# cells of the frozen netlist as well as the cells that replace them.
+EQUIV_ECO_GOLDEN ?= $(BUILD_DIR)/flow/7_final.v
+EQUIV_ECO_NETLIST ?= $(BUILD_DIR)/eco/flow/final.v
+EQUIV_ECO_DIR = $(realpath $(BUILD_DIR))/eco/equiv
+
+.PHONY: equiv-eco
+equiv-eco: $(EQUIV_ECO_GOLDEN) $(EQUIV_ECO_NETLIST)
+	rm -rf $(EQUIV_ECO_DIR)
+	mkdir -p $(EQUIV_ECO_DIR)/in
+	cp $(EQUIV_ECO_GOLDEN) $(EQUIV_ECO_DIR)/in/frozen.v
+	cp $(EQUIV_ECO_NETLIST) $(EQUIV_ECO_DIR)/in/eco.v
+	cd $(EQUIV_ECO_DIR) && $(EQUIV_TOOL) in/frozen.v in/eco.v --top kgeo --paired \
+	    --lib $(SLOW_LIB) $(foreach lib,$(SRAM_LIBS),--lib $(lib)) --clock clk_core --clock clk_reg \
+	    --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S) --report report.json --log eqcheck.log \
+	    > eqcheck.out 2>&1; status=$$?; tail -5 eqcheck.out; \
+	    if [ $$status -ne 0 ]; then echo "ECO equivalence: exit $$status, not proved"; exit 1; fi
+
+# The ECO's equivalence check must fail on its netlist with one gate of the
+# register port changed from NAND to NOR.
+EQUIV_ECO_MUTANT = $(BUILD_DIR)/eco/equiv_mutant.v
+
+.PHONY: equiv-eco-selftest
+equiv-eco-selftest: $(EQUIV_ECO_NETLIST)
+	sed '0,/sky130_fd_sc_hd__nand2_1 \\u_register_port\./s//sky130_fd_sc_hd__nor2_1 \\u_register_port./' $(EQUIV_ECO_NETLIST) > $(EQUIV_ECO_MUTANT)
+	if cmp -s $(EQUIV_ECO_NETLIST) $(EQUIV_ECO_MUTANT); then echo "equiv-eco-selftest: no gate to change"; exit 1; fi
+	if $(MAKE) --no-print-directory equiv-eco EQUIV_ECO_NETLIST=$(EQUIV_ECO_MUTANT); then \
+	    echo "equiv-eco-selftest: the changed netlist was proved equal"; exit 1; fi
+	grep -q 'NOT-EQUIVALENT' $(EQUIV_ECO_DIR)/eqcheck.out
+	@echo "equiv-eco-selftest: the changed netlist fails as it should"

@@ -94,8 +94,9 @@ $(FLOW_DIR)/4_place.odb $(FLOW_DIR)/kgeo_placed.def $(FLOW_DIR)/kgeo_placed.v $(
 # Clock trees, routing and the final views
 -include flow/backend.mk
 
-# Updated kit of the ECO
+# ECO onto the updated kit
 include eco/kit.mk
+include eco/eco.mk
 
 # Reports and picture
 reports: $(REPORT_DIR)/place_summary.txt

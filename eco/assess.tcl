@@ -1,0 +1,46 @@
+# Frozen routed database timed with the updated kit's extraction rules
+
+set input_db $::env(INPUT_DB)
+set reports_dir $::env(REPORTS_DIR)
+file mkdir $reports_dir
+set_thread_count $::env(FLOW_THREADS)
+read_db $input_db
+
+# Corners
+# The frozen netlist still holds withdrawn cells, so the cells are timed with
+# the kit's own Liberty. Only the wires take the updated rules.
+set cell_libs $::env(CELL_LIB_DIR)
+set memory_libs [glob $::env(KIT_DIR)/*_TT_1p8V_25C.lib]
+foreach lib [list $cell_libs/sky130_fd_sc_hd__ss_100C_1v60.lib $cell_libs/sky130_fd_sc_hd__ff_n40C_1v95.lib {*}$memory_libs] {
+    read_liberty $lib
+}
+define_scene slow -liberty [list $cell_libs/sky130_fd_sc_hd__ss_100C_1v60.lib {*}$memory_libs]
+define_scene fast -liberty [list $cell_libs/sky130_fd_sc_hd__ff_n40C_1v95.lib {*}$memory_libs]
+set ::clock_tree_built 1
+set ::scan_en_free 0
+read_sdc $::env(SDC_FILE)
+
+# Extraction
+foreach {scene rc} {slow max fast min} {
+    extract_parasitics -ext_model_file $::env(RCX_DIR)/rules.openrcx.sky130A.$rc.calibre
+    write_spef $reports_dir/$::env(LABEL)_$scene.spef
+}
+foreach scene {slow fast} {
+    read_spef -corner $scene $reports_dir/$::env(LABEL)_$scene.spef
+}
+
+# Reports
+set summary [open $reports_dir/$::env(LABEL)_summary.txt w]
+foreach scene [sta::scenes] {
+    set name [$scene name]
+    puts $summary [format "setup_wns_%s_ns %.3f" $name [expr {[sta::worst_slack_scene $scene max] * 1e9}]]
+    puts $summary [format "setup_tns_%s_ns %.3f" $name [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}]]
+    puts $summary [format "hold_wns_%s_ns %.3f" $name [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
+}
+close $summary
+puts [read [open $reports_dir/$::env(LABEL)_summary.txt]]
+report_checks -path_delay max -scene slow -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3 \
+    > $reports_dir/$::env(LABEL)_setup_paths.rpt
+report_checks -path_delay min -scene fast -group_path_count 10 -endpoint_path_count 1 -digits 3 \
+    > $reports_dir/$::env(LABEL)_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/$::env(LABEL)_electrical.rpt

@@ -1,0 +1,64 @@
+# Withdrawn cells swapped on the frozen routed database, then legalized and routed
+
+set stage swap
+set input_db $::env(FROZEN_DB)
+source [file join [file dirname [info script]] setup.tcl]
+set db [ord::get_db]
+
+# Places in the frozen layout, against which the finish stage lists the
+# changed cells that moved
+set file [open $results_dir/frozen_places.txt w]
+foreach inst [$block getInsts] {
+    puts $file "[$inst getName] [$inst getLocation] [$inst getOrient]"
+}
+close $file
+
+# Replacements
+source [file join [file dirname [info script]] replace_withdrawn.tcl]
+lassign [replace_withdrawn [read_list $eco_kit/withdrawn.txt]] changed removed counts
+global_connect
+
+set log [open $reports_dir/swap_counts.txt w]
+dict for {master count} $counts {
+    puts $log "$master $count"
+}
+puts $log "changed [dict size $changed]"
+puts $log "removed [llength $removed]"
+close $log
+puts [read [open $reports_dir/swap_counts.txt]]
+
+# Legalization and routing of the changed cells
+# Fill cells come out first to open the rows, and go back in the finish
+# stage. The nets on every changed cell are routed again.
+remove_fillers
+global_route -start_incremental
+legalize_changed $changed
+set unrouted [unroute_nets_of $changed]
+puts "nets routed again: $unrouted"
+global_route -end_incremental -congestion_report_file $reports_dir/congestion_swap.rpt
+write_db $results_dir/eco_1_swap_placed.odb
+detailed_route -output_drc $reports_dir/swap_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Changed cells, for the frozen-database comparison
+set file [open $results_dir/swap_changed.txt w]
+puts $file [join [dict keys $changed] "\n"]
+close $file
+set file [open $results_dir/swap_removed.txt w]
+puts $file [join $removed "\n"]
+close $file
+
+write_db $results_dir/eco_1_swap.odb
+set summary [open $reports_dir/swap_route_summary.txt w]
+puts $summary "router_violations [detailed_route_num_drvs]"
+puts $summary "nets_routed_again $unrouted"
+close $summary
+
+# Timing on the updated rules
+extract_corners $results_dir/eco_1_swap
+set ::scan_en_free 0
+read_constraints $reports_dir/sdc_read_swap_final.log
+write_summary $reports_dir/swap_summary.txt
+report_checks -path_delay max -scene slow -group_path_count 20 -fields {slew cap fanout} -digits 3 \
+    > $reports_dir/swap_setup_paths.rpt
+report_checks -path_delay min -scene fast -group_path_count 20 -digits 3 > $reports_dir/swap_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/swap_electrical.rpt

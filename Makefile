@@ -94,9 +94,10 @@ $(FLOW_DIR)/4_place.odb $(FLOW_DIR)/kgeo_placed.def $(FLOW_DIR)/kgeo_placed.v $(
 # Clock trees, routing and the final views
 -include flow/backend.mk
 
-# ECO onto the updated kit
+# ECO onto the updated kit, and the hand-off views
 include eco/kit.mk
 include eco/eco.mk
+include flow/handoff.mk
 
 # Reports and picture
 reports: $(REPORT_DIR)/place_summary.txt

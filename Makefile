@@ -210,14 +210,14 @@ clean-flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(STAMP_DIR) $(LOG_DIR) $(REPORT_DIR)
 
 # Whole sign-off
-# From a clean checkout: synthesis to GDS, the sign-off command, then the
-# project's own checks on the routed netlist. Every part runs, and the last
-# line counts them.
-SIGNOFF_STEPS := signoff-run signoff-checks check-floorplan-routed clock-report
+# From a clean checkout: synthesis to GDS and the ECO onto the updated kit,
+# the sign-off command on each layout, and the project's own checks on each.
+# Every part runs, and the last line counts them.
+SIGNOFF_STEPS := signoff-run signoff-checks check-floorplan-routed clock-report signoff-eco-run signoff-eco-checks
 SIGNOFF_OUT := $(BUILD_DIR)/signoff/kgeo
 
 .PHONY: signoff signoff-run signoff-checks
-signoff: gds
+signoff: gds eco
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 		echo "== $$step"; \

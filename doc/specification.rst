@@ -764,6 +764,42 @@ DEF and fails on any of them, and ``--by-unit`` breaks them down by unit and
 cell. The ECO's netlists and layout are checked with it against
 ``withdrawn.txt``.
 
+ECO onto the kit update
+-----------------------
+
+The ECO works on the frozen routed layout, which ``make`` rebuilds from the
+frozen RTL and scripts, and changes nothing else. Its stages each write a
+database in ``build/eco/flow``:
+
+=======  ===========================================================
+stage    work
+=======  ===========================================================
+swap     replace every withdrawn cell, legalize the changed cells with
+         every other cell locked, route their nets again
+repair   repair slew, load, setup and hold on wires extracted with the
+         updated rules, legalize and route the changed cells
+finish   repair once more on the routed wires, antennas, fill, the
+         final views and the list of changed cells that moved
+=======  ===========================================================
+
+A drive-1 AOI or OAI cell becomes the drive-2 cell of the same name, except
+where the inputs that a split puts behind an extra gate had 0.8 ns of setup
+slack at ss on the frozen layout with the updated extraction. There an
+AOI22, OAI22, AOI221, OAI221, AOI2BB2 or OAI2BB2 becomes two smaller cells,
+for 10 to 40% less area than the drive-2 cell. A three-input XOR or XNOR
+becomes two two-input cells, and a four-input multiplexer three two-input
+ones, the last cell keeping the old drive. The drive-2 cells alone would
+have taken the routed layout to 47.3% utilization, over the 47% bound,
+while the splits keep it at 46.75%.
+
+Outline, pins, macros, clock trees and the grid stay as they were. The
+sign-off command holds them against the frozen layout, and holds every other
+cell of the frozen layout to its place except those that the ECO changed
+and then moved, which the finish stage lists. The ECO's layout netlist is
+proved equal to the frozen one, register by register. The frozen
+synthesized netlist gets the same replacements, with drive-2 cells
+throughout, and serves as the ECO's synthesized netlist in sign-off.
+
 Module boundaries
 -----------------
 

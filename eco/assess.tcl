@@ -44,3 +44,29 @@ report_checks -path_delay max -scene slow -group_path_count 10 -endpoint_path_co
 report_checks -path_delay min -scene fast -group_path_count 10 -endpoint_path_count 1 -digits 3 \
     > $reports_dir/$::env(LABEL)_hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/$::env(LABEL)_electrical.rpt
+
+# Worst setup slack of every endpoint, for the slack by unit
+report_checks -path_delay max -scene slow -group_path_count 100000 -endpoint_path_count 1 -format end -digits 3 \
+    > $reports_dir/$::env(LABEL)_setup_endpoints.rpt
+
+# Setup slack at each input of the AOI and OAI cells that the swap stage
+# can split, from which it decides where a gate can stand ahead of them
+set splittable {a22oi_1 o22ai_1 a221oi_1 o221ai_1 a2bb2oi_1 o2bb2ai_1}
+set file [open $reports_dir/$::env(LABEL)_input_slack.txt w]
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [string map {sky130_fd_sc_hd__ {}} [[$inst getMaster] getName]]
+    if {$master ni $splittable} {
+        continue
+    }
+    set name [string map {[ \\[ ] \\]} [$inst getName]]
+    set line [list [$inst getName]]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            set pin [[$iterm getMTerm] getName]
+            set slack [get_property [get_pins $name/$pin] slack_max]
+            lappend line $pin [expr {$slack eq "INF" ? 1000 : [format %.3f $slack]}]
+        }
+    }
+    puts $file $line
+}
+close $file

@@ -9,7 +9,8 @@ ECO_SIGNOFF_OUT := $(BUILD_DIR)/signoff/kgeo_eco
 
 ECO_COMMON := eco/setup.tcl $(SDC_PARTS) $(KIT_FILES) $(ECO_KIT_FILES)
 ECO_ENV := ECO_KIT_DIR=$(ECO_KIT_DIR) ECO_RESULTS_DIR=$(ECO_FLOW_DIR) ECO_REPORTS_DIR=$(ECO_FLOW_DIR)/reports \
-	KIT_DIR=$(KIT_DIR) SDC_FILE=$(SDC) FLOW_THREADS=$(FLOW_THREADS) FROZEN_DB=$(FLOW_DIR)/7_final.odb
+	KIT_DIR=$(KIT_DIR) SDC_FILE=$(SDC) FLOW_THREADS=$(FLOW_THREADS) FROZEN_DB=$(FLOW_DIR)/7_final.odb \
+	INPUT_SLACK=$(ECO_DIR)/assess/updated_input_slack.txt
 
 define run_eco_stage
 	@mkdir -p $(ECO_LOG_DIR)
@@ -18,7 +19,8 @@ define run_eco_stage
 		|| { tail -n 30 $(ECO_LOG_DIR)/$(1).log; echo "ECO stage $(1) failed, see $(ECO_LOG_DIR)/$(1).log"; exit 1; }
 endef
 
-.PHONY: eco eco-swap eco-repair eco-finish eco-gds check-withdrawn-eco signoff-eco-run image-eco
+.PHONY: eco eco-swap eco-repair eco-finish eco-gds check-withdrawn-eco check-floorplan-eco signoff-eco-run \
+	signoff-eco-checks image-eco
 
 eco: eco-gds $(ECO_DIR)/start/frozen.odb $(ECO_DIR)/synth/kgeo.v
 eco-swap: $(ECO_FLOW_DIR)/eco_1_swap.odb
@@ -37,7 +39,8 @@ ECO_REPAIR_VIEWS := $(addprefix $(ECO_FLOW_DIR)/,eco_2_repair.odb eco_2_repair_s
 ECO_FINAL_VIEWS := $(addprefix $(ECO_FLOW_DIR)/,final.odb final.def final.v kgeo_slow.spef kgeo_typical.spef \
 	kgeo_fast.spef frozen_except.toml finish_changed.txt)
 
-$(ECO_STAMP_DIR)/swap.sha: $(FLOW_DIR)/7_final.odb $(ECO_COMMON) eco/swap.tcl eco/replace_withdrawn.tcl FORCE
+$(ECO_STAMP_DIR)/swap.sha: $(FLOW_DIR)/7_final.odb $(ECO_COMMON) eco/swap.tcl eco/replace_withdrawn.tcl \
+		$(ECO_DIR)/assess/updated_input_slack.txt FORCE
 	$(stamp)
 $(ECO_SWAP_VIEWS) &: $(ECO_STAMP_DIR)/swap.sha
 	$(call run_eco_stage,swap)
@@ -85,8 +88,27 @@ $(ECO_DIR)/start/frozen.odb: $(FLOW_DIR)/7_final.def eco/frozen_start.tcl $(KIT_
 		> $(@D)/frozen_start.log 2>&1 || { tail -n 20 $(@D)/frozen_start.log; exit 1; }
 
 # No withdrawn cell in the ECO's netlist or layout
-check-withdrawn-eco: $(ECO_FLOW_DIR)/final.v $(ECO_FLOW_DIR)/final.def $(ECO_KIT_DIR)/withdrawn.txt
-	$(CHECK_WITHDRAWN) --netlist $(ECO_FLOW_DIR)/final.v --def $(ECO_FLOW_DIR)/final.def
+check-withdrawn-eco: $(ECO_FLOW_DIR)/final.v $(ECO_FLOW_DIR)/final.def $(ECO_DIR)/synth/kgeo.v $(ECO_KIT_DIR)/withdrawn.txt
+	$(CHECK_WITHDRAWN) --netlist $(ECO_FLOW_DIR)/final.v --netlist $(ECO_DIR)/synth/kgeo.v --def $(ECO_FLOW_DIR)/final.def
+
+# Floorplan and scan targets on the ECO's routed layout
+check-floorplan-eco: $(ECO_FLOW_DIR)/final.def $(REPORT_DIR)/scan_chains.rpt
+	$(CHECK_FLOORPLAN) --stage routed --def $(ECO_FLOW_DIR)/final.def --pin-order $(PIN_ORDER) \
+		--chains $(REPORT_DIR)/scan_chains.rpt
+
+# The project's own checks on the ECO: no withdrawn cell, equal to the
+# frozen netlist, the floorplan targets, and the four-state, scan shift and
+# memory-driver checks on its netlist. The chains are the frozen ones, since
+# the ECO changes no flop.
+ECO_CHECK_STEPS := check-withdrawn-eco equiv-eco check-floorplan-eco
+signoff-eco-checks: eco
+	@failed=0; \
+	for step in $(ECO_CHECK_STEPS); do \
+		$(MAKE) --no-print-directory $$step || { echo "step $$step failed"; failed=1; }; \
+	done; \
+	$(MAKE) --no-print-directory checks CHECK_PLACED_NETLIST=$(ECO_FLOW_DIR)/final.v CHECKS_DIR=$(BUILD_DIR)/checks_eco \
+		|| { echo "checks on the ECO's netlist failed"; failed=1; }; \
+	test $$failed -eq 0
 
 signoff-eco-run: eco
 	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT)
@@ -106,6 +128,8 @@ ECO_ASSESS_ENV := INPUT_DB=$(FLOW_DIR)/7_final.odb REPORTS_DIR=$(ECO_ASSESS_DIR)
 
 .PHONY: eco-assess
 eco-assess: $(ECO_ASSESS_DIR)/kit_summary.txt $(ECO_ASSESS_DIR)/updated_summary.txt
+
+$(ECO_ASSESS_DIR)/updated_input_slack.txt: $(ECO_ASSESS_DIR)/updated_summary.txt
 
 $(ECO_ASSESS_DIR)/kit_summary.txt: $(FLOW_DIR)/7_final.odb eco/assess.tcl $(SDC_PARTS) $(KIT_FILES)
 	@mkdir -p $(@D)

@@ -140,3 +140,5 @@ write_summary $reports_dir/final_summary.txt
 report_checks -path_delay max -scene slow -group_path_count 20 -fields {slew cap fanout} -digits 3 \
     > $reports_dir/final_setup_paths.rpt
 report_checks -path_delay min -scene fast -group_path_count 20 -digits 3 > $reports_dir/final_hold_paths.rpt
+report_checks -path_delay max -scene slow -group_path_count 100000 -endpoint_path_count 1 -format end -digits 3 \
+    > $reports_dir/final_setup_endpoints.rpt

@@ -14,14 +14,54 @@ foreach inst [$block getInsts] {
 close $file
 
 # Replacements
+# A cell is split where the inputs that go behind the new gate had at least
+# 0.8 ns of setup slack at ss on the frozen layout with the updated
+# extraction. The gate and the inverted input of the smaller cell add up to
+# 0.5 ns, and the layout's timing reads about 0.3 ns below sign-off's.
 source [file join [file dirname [info script]] replace_withdrawn.tcl]
-lassign [replace_withdrawn [read_list $eco_kit/withdrawn.txt]] changed removed counts
+set split_slack 0.8
+set sides {
+    a22oi   {A {A1 A2} B {B1 B2}}
+    o22ai   {A {A1 A2} B {B1 B2}}
+    a221oi  {A {A1 A2 C1} B {B1 B2 C1}}
+    o221ai  {A {A1 A2 C1} B {B1 B2 C1}}
+    a2bb2oi {A {A1_N A2_N}}
+    o2bb2ai {A {A1_N A2_N}}
+}
+set split [dict create]
+foreach line [split [read_list $::env(INPUT_SLACK)] "\n"] {
+    if {$line eq ""} {
+        continue
+    }
+    set name [lindex $line 0]
+    set slacks [lrange $line 1 end]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "input slack names $name, which the frozen layout does not hold"
+    }
+    regexp {^sky130_fd_sc_hd__(\w+)_1$} [[$inst getMaster] getName] -> function
+    set best_side ""
+    set best_slack -1e3
+    dict for {side pins} [dict get $sides $function] {
+        set slack [tcl::mathfunc::min {*}[lmap pin $pins {dict get $slacks $pin}]]
+        if {$slack > $best_slack} {
+            set best_side $side
+            set best_slack $slack
+        }
+    }
+    if {$best_slack >= $split_slack} {
+        dict set split $name $best_side
+    }
+}
+lassign [replace_withdrawn [read_list $eco_kit/withdrawn.txt] $split] changed removed counts
+puts "cells split for area: [dict size $split]"
 global_connect
 
 set log [open $reports_dir/swap_counts.txt w]
 dict for {master count} $counts {
     puts $log "$master $count"
 }
+puts $log "split [dict size $split]"
 puts $log "changed [dict size $changed]"
 puts $log "removed [llength $removed]"
 close $log

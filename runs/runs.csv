@@ -21,3 +21,9 @@ route_04a_channel_cap,finish,0.442,0.000,0.100,0,0,595845,route_04_channels_and_
 route_04b_outline_2475,finish,0.339,0.000,0.138,0,15,593966,route_04_channels_and_outline
 route_04c_and2_0_padding,finish,0.437,0.000,0.140,0,0,596701,route_04_channels_and_outline
 signoff_02_whole,signoff,0.759,0.000,0.124,0,0,576301,signoff_02_whole
+eco_01_frozen_updated_rules,assess,0.160,0.000,0.137,,,596701,eco_01_frozen_on_updated_kit
+eco_02a_drive2_swap,eco_swap,-0.953,-16.938,0.141,,0,,eco_02_first_pass
+eco_02b_drive2_finish,eco_finish,0.060,0.000,0.142,,0,626319,eco_02_first_pass
+eco_02c_drive2_signoff,signoff,0.317,0.000,0.134,,0,605920,eco_02_first_pass
+eco_03a_split_swap,eco_swap,-0.261,-0.933,0.134,,0,,eco_03_split_for_area
+eco_03b_split_finish,eco_finish,0.100,0.000,0.139,,0,619191,eco_03_split_for_area

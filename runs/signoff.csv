@@ -15,3 +15,19 @@ kgeo,setup_slack_ns,0.75908
 kgeo,synth_cells,43285
 kgeo,timed_endpoints,34916
 kgeo,wire_length_um,2.57918e+06
+kgeo_eco,bench_cycles_per_event,20
+kgeo_eco,bench_latency_cycles,100
+kgeo_eco,bench_position_error_m,92.5
+kgeo_eco,cell_area_um2,598792
+kgeo_eco,core_area_um2,3.06281e+06
+kgeo_eco,die_area_um2,3.14215e+06
+kgeo_eco,excepted_endpoints,338
+kgeo_eco,exceptions,11
+kgeo_eco,hold_slack_ns,0.133439
+kgeo_eco,max_delays_ns,12.5
+kgeo_eco,period_ns,12.5
+kgeo_eco,power_mw,82.7735
+kgeo_eco,setup_slack_ns,0.379817
+kgeo_eco,synth_cells,43395
+kgeo_eco,timed_endpoints,34916
+kgeo_eco,wire_length_um,2.62781e+06

@@ -1,56 +1,175 @@
 Kosciusko-GEO integration notes
 ===============================
 
-These notes are for the owner of the processor's top level, which carries four
-copies of ``kgeo``, one per camera. The ports, registers and handshake rules
-are in the Kosciusko-GEO interface description, and the arithmetic and timing
-in the Kosciusko-GEO specification.
+The processor carries four copies of ``kgeo``, one for each camera. Each copy
+solves the events of its own camera and shares no logic, memory, clock or
+reset with the others. These notes are for the owner of the processor's top
+level. The ports, registers and handshake rules are in the Kosciusko-GEO
+interface description, and the arithmetic, resets and physical plan in the
+Kosciusko-GEO specification.
 
-Placement in the processor
---------------------------
+Four copies
+-----------
 
-All of the event, attitude and result link pins sit on the north edge, in the
-order of the data-handling spine's matching pins (the block's pin order,
-``constraints/kgeo_pin_order.txt``), so the spine can run straight into the
-block. The register port, the clocks, the resets and the scan pins sit on the
-west edge. Signals route on met1 to met4 inside the block. The block's supply
-pins are its met5 straps, which the processor's ring or grid joins at their
-west and east ends.
+Every copy has its own clock, reset, link, register port and scan pins, and
+the top level drives each copy's pins itself. Nothing inside one copy depends
+on another, so the copies can run from one clock source or from several, be
+reset together or one at a time, and be loaded in any order. Software loads
+each copy's tables and constants through that copy's register port.
+
+=================================================  ==========================================
+item                                               across the four copies
+=================================================  ==========================================
+layout, netlist and views                          the same for all four, from one layout
+``SAT_X``, ``SAT_Y``, ``SAT_Z``                    the same values, since the cameras share
+                                                   one satellite
+attitude samples on ``att_*``                      the same body attitude stream
+``ALIGN_Q0`` to ``ALIGN_Q3``                       each camera's own alignment
+``CENTER_COL``, ``CENTER_ROW``, ``PIXEL_SCALE``,   each camera's own optics
+``DISTORTION``
+knot grid, height map and ``HEIGHT_SCALE``         each camera's own, since both tables are
+                                                   indexed by the camera's detector
+events on ``ev_*`` and results on ``res_*``        each camera's own
+=================================================  ==========================================
+
+The attitude stream can come from one source, but each copy needs a valid
+of its own. A copy holds ``att_ready`` low for up to 512 of its core cycles
+after each sample, and a valid shared by all four copies would hand a word
+twice to a copy whose ready stays high while it waits for the others.
+
+Outline and pins
+----------------
+
+The die is 2,495.04 x 1,259.36 um (3,142,154 um2) in the frozen design and in
+the ECO. Take the outline from the abstract (``kgeo.lef``). Signal pins are
+1 um deep at the die edge, and their order is that of
+``constraints/kgeo_pin_order.txt``, which follows the bit order of the
+data-handling spine's matching pins. Every bus runs most significant bit
+first.
+
+=====  ====  =====  ===========  =====================================================
+edge   pins  layer  pitch        ports, in order
+=====  ====  =====  ===========  =====================================================
+north  199   met2   10.12 um     from west to east, ``att_*`` (35), ``ev_*`` (66) and
+                                 ``res_*`` (98), pin centres from x = 49.91 um to
+                                 2,435.01 um
+west   101   met3   6.12 um      from north to south, ``clk_reg``, ``rst_reg_n`` and
+                                 ``reg_*`` (81 in all, y = 1,208.70 to 719.10 um),
+                                 ``clk_core`` (y = 601.46 um) and ``rst_core_n``,
+                                 then ``scan_*`` (18, y = 154.70 to 50.66 um)
+=====  ====  =====  ===========  =====================================================
+
+Each copy is placed with its north edge along the spine, so that its 199
+link pins are reached straight from it. The block routes its signals on met1
+to met4, and the abstract blocks these four layers over the whole outline.
+met5 carries only the supply straps and is free between them.
+
+Power
+-----
+
+The supply pins are the block's met5 straps, 3.2 um wide, which run east to
+west over the whole die and alternate between VSS and VDD at a 54.4 um pitch.
+Their centres lie at y = 38.08 + 54.4 n um for VSS (n = 0 to 22, 23 straps)
+and at y = 65.28 + 54.4 n um for VDD (n = 0 to 21, 22 straps). The abstract
+also lists the block's met4 straps (1.6 um at a 27.2 um pitch, north to
+south) as VDD and VSS shapes, but these lie under the blocked layers and are
+reached only through the met5 straps.
+
+The processor's ring or grid must feed every strap at both its west and east
+end. The sign-off drop analysis places its sources there (at x = 1.0 and
+2,494.04 um), and a strap fed from one end only would drop about four times
+as much along its length.
+
+The target for static drop is 3% of 1.8 V (54 mV) on each rail, for the
+block and the processor's grid together, since the two drops add. The
+block's own share, measured by sign-off from the strap ends, is given below,
+so the processor's grid has 2.70 points (48.6 mV) from its supply to the
+strap ends of each copy.
+
+==================================  ================  ================
+figure                              frozen design     ECO
+==================================  ================  ================
+power on the sustained workload     81.6 mW           82.8 mW
+drop in the block, worst rail       5.4 mV (0.30%)    5.4 mV (0.30%)
+left to the processor's grid        48.6 mV (2.70%)   48.6 mV (2.70%)
+==================================  ================  ================
+
+Both drop figures are estimates. The drop analysis takes each of the eight
+memories as 6 mW, as the block's targets state, because the memories have
+typical-only views. Of the frozen design's 81.6 mW, 61.7 mW is the
+memories' share. The four copies draw about 330 mW together.
 
 Clocks and resets
 -----------------
 
-=============  ==========  =============================================
+=============  ==========  ==================================================
 clock          frequency   use
-=============  ==========  =============================================
-``clk_core``   80 MHz      every unit but the register port's front end
-``clk_reg``    25 MHz      register port, asynchronous to ``clk_core``
-=============  ==========  =============================================
+=============  ==========  ==================================================
+``clk_core``   80 MHz      every unit but the ``clk_reg`` side of the register
+                           port (8,109 registers and the eight memories)
+``clk_reg``    25 MHz      ``clk_reg`` side of the register port (86
+                           registers), asynchronous to ``clk_core``
+=============  ==========  ==================================================
 
-Each clock has its own reset pin, asserted asynchronously and released through
-a two-flop synchronizer. Each reset must be held for at least 160 ns with both
-clocks running. The tables keep their contents through either reset, but the
-attitude store forgets its samples on a core reset, so the attitude source
-must send samples again before events can be interpolated.
+Each clock has its own reset pin, active low, asserted asynchronously and
+released through a two-flop synchronizer. Each reset must be held low for at
+least 160 ns (four ``clk_reg`` periods) with both clocks running. A core reset
+clears the event and result buffers, every event in flight, the
+configuration registers and the attitude store's samples, so the attitude
+source must send samples again before events can be interpolated. The tables
+and memories keep their contents through either reset. While the core is in
+reset and until its synchronizer releases, ``ev_ready``, ``att_ready`` and
+``res_valid`` are low. The first transfer on each link is accepted at the
+third ``clk_core`` edge after ``rst_core_n`` rises, and the register port
+leaves reset at the third ``clk_reg`` edge after the later of the two reset
+pins rises. Inside the block each reset pin has 12.5 ns to reach its
+synchronizers, and in functional operation it needs no timing against
+either clock at the top level.
 
 Port budgets
 ------------
 
-The block's port timing counts from the mean clock arrival at its registers,
-so the top level can budget the spine against these numbers directly.
+Every port budget counts from the mean clock arrival at the block's
+registers. The table gives the external share of the period on each port,
+for inputs the time from that arrival to the data at the pin and for outputs
+the time that the top level needs from the pin to its capturing edge. Every
+minimum delay is 0 ns, so data may change from the mean arrival on, but not
+before it. Every input is timed with a ``sky130_fd_sc_hd__buf_4`` driver and
+every output with a 10 fF load.
 
-===================  ========  ==========  ================================
-ports                clock     budget      meaning
-===================  ========  ==========  ================================
-``ev_*``             clk_core  5.0 ns      each way, ready included
-``att_*``            clk_core  6.5 ns      each way, ready included
-``res_*``            clk_core  6.0 ns      each way, ready included
-``reg_*``            clk_reg   18 ns       each way
-``scan_*``           both      40%         of the period, in every mode
-===================  ========  ==========  ================================
+=======================================  ========  ===========  ===========
+ports                                    clock     functional   shift
+=======================================  ========  ===========  ===========
+``ev_valid``, ``ev_data``, ``ev_ready``  clk_core  5.0 ns       20 ns
+``att_*``                                clk_core  6.5 ns       20 ns
+``res_*``                                clk_core  6.0 ns       20 ns
+``reg_*``                                clk_reg   18 ns        20 ns
+``scan_in[7:1]``, ``scan_out[7:1]``      clk_core  5.0 ns       20 ns
+``scan_in[0]``, ``scan_out[0]``          clk_reg   16 ns        20 ns
+``scan_en``, ``scan_mode``               both      5.0 and      20 ns
+                                                   16 ns
+=======================================  ========  ===========  ===========
 
-Every input is timed with a ``sky130_fd_sc_hd__buf_4`` driver and every output
-with a 10 fF load.
+Every budget applies in both directions of its interface, ready signals
+included. The scan pins get 40% of their clock's period in every mode, and in
+the shift mode every port gets 40% of the 50 ns period. For example, on the
+event link the top level has 5.0 ns from the mean arrival to bring
+``ev_data`` to the pin, and the block has the rest of the 12.5 ns period.
+On the result link the block delivers ``res_data`` within 6.5 ns and the top
+level has the other 6.0 ns.
+
+The mean arrival is the block's own clock insertion, which the timing models
+contain. The whole sign-off runs give these figures. The ECO keeps the frozen
+clock trees, and its arrivals are somewhat later on the updated kit.
+
+=============  ======  =========  =========  =========
+clock          layout  ss         tt         ff
+=============  ======  =========  =========  =========
+``clk_core``   frozen  3.66 ns    2.05 ns    1.40 ns
+``clk_core``   ECO     3.81 ns    2.14 ns    1.45 ns
+``clk_reg``    frozen  2.14 ns    1.19 ns    0.80 ns
+``clk_reg``    ECO     2.21 ns    1.23 ns    0.82 ns
+=============  ======  =========  =========  =========
 
 Requirements on the neighbours
 ------------------------------
@@ -58,10 +177,13 @@ Requirements on the neighbours
 The event source must hold each event until the attitude sample after it has
 reached the block. An event with period ``E`` (``time_tag[31:10]``) may be
 presented only after the last word of the sample with period ``E + 1`` has
-been accepted, plus 512 core cycles. With an attitude source that delivers a
-sample 50 us after its time, that is a hold of 1.057 ms after the event's time
-tag. An event that comes earlier is still solved, with the ``att_fallback``
-status bit set.
+been accepted, plus 512 core cycles. With ``L`` the attitude source's delay
+from a sample's time to its last word on the link, the event source holds
+each event for at least ``1 ms + L + 6.4 us`` after its time tag. We have
+taken ``L = 50 us``, which gives a hold of 1.057 ms. The top level still has
+to confirm the attitude source's real delay and that the event source holds
+every event this long. An event that comes earlier is still solved, with the
+``att_fallback`` status bit set.
 
 Software must stop the event link and wait for ``STATUS`` bit 1 low before it
 changes a constant, and stop the attitude link while it changes the alignment
@@ -71,7 +193,136 @@ in flight uses.
 Test
 ----
 
-In the shift mode both clocks run at 20 MHz with ``scan_en`` and
-``scan_mode`` high. There are eight chains: chain 0 holds the ``clk_reg``
-domain and chains 1 to 7 share the ``clk_core`` domain. In scan mode every
-internal reset comes straight from its pin.
+Every register of a copy is on one of its eight scan chains. The chains are
+stitched by location in the layout, and the ECO keeps the frozen chains.
+
+=====  ==========  ================================
+chain  clock       flops
+=====  ==========  ================================
+0      clk_reg     86
+1-7    clk_core    1,158 or 1,159 each, 8,109 in all
+=====  ==========  ================================
+
+In functional operation the top level holds ``scan_en`` and ``scan_mode``
+low. In the shift mode both clocks run at 20 MHz with ``scan_en`` and
+``scan_mode`` high, and both reset pins are held high, because an asserted
+reset would clear the chains. A full load of the longest chain takes 1,159
+shift cycles (58 us). In scan mode every internal reset comes straight from
+its pin, bypassing the reset synchronizers, so the tester controls the resets
+directly. Each chain ends on a flop with an asynchronous reset that is never
+a synchronizer's first stage, so ``scan_out`` is known as soon as a reset acts
+and never comes from a metastable node.
+
+Metal fill and density
+----------------------
+
+No metal fill was added to the block, and the density rules were not run on
+it. The block's rows carry fill cells only. Metal fill and the density checks
+are left to the chip, which must fill and check the block's area with the
+rest of the die.
+
+Frozen design and ECO
+---------------------
+
+The ECO moves the frozen layout onto the kit update, which withdraws a set of
+cells and raises the unit capacitance of met1 to met4 by 15%. Outline, pins
+and their order, memories and their placement, clock trees, power grid and
+registers are those of the frozen design, and the ECO's netlist is proved
+equal to the frozen one register by register. The ECO replaced the 4,980
+withdrawn cell instances as follows:
+
+=======================================================  =========
+replacement                                              instances
+=======================================================  =========
+drive-1 AOI or OAI cell to the drive-2 cell              1,333
+AOI or OAI cell split into two smaller cells, where the  3,637
+inputs behind the new gate had 0.8 ns of setup slack at
+ss
+three-input XOR or XNOR split into two two-input cells   10
+=======================================================  =========
+
+A split puts up to about 0.5 ns at ss on the inputs behind the new gate,
+which is why it was used only where the slack allowed it. The splits kept the
+routed layout within the 47% utilization bound, which drive-2 cells
+everywhere would have exceeded (47.29%).
+
+=============================  ========================  ========================
+figure                         frozen design             ECO
+=============================  ========================  ========================
+kit                            installed                 updated
+withdrawn cells                4,980                     0
+routed utilization             45.06%                    46.75%
+setup slack, ss                +0.759 ns                 +0.380 ns
+hold slack, worst corner       +0.124 ns                 +0.133 ns
+sign-off                       SIGNOFF PASS              SIGNOFF PASS
+=============================  ========================  ========================
+
+Power and drop of both layouts are given in the section Power.
+
+``make handoff`` writes the views of both layouts, the frozen ones to
+``build/handoff/frozen`` and the ECO's to ``build/handoff/eco``. A processor
+on the installed kit takes the frozen views. A processor on the updated kit
+takes the ECO views for all four copies, since the frozen netlist contains
+withdrawn cells. The ECO's models and SPEF were written with the updated
+kit's Liberty and extraction rules, so the top level times an ECO copy with
+the updated kit's three corners. The views of one layout belong together,
+because the SDC files name instances of their own layout's netlist.
+
+Estimates
+---------
+
+The memories have a typical view only (1.80 V, 25 C), which serves at the
+slow and fast corners with derates of 0.90 and 1.10 on its cell delays. These
+figures are therefore estimates:
+
+* the timing of every path through a memory, at every corner
+* the memories' power, and with it the block's power
+* the static drop
+
+Hand-off views
+--------------
+
+Each layout's views are written from its routed database and read back by
+``make check-views``.
+
+=========================  ===================================================
+file                       contents
+=========================  ===================================================
+``kgeo.gds``               layout with the cells and memories merged in, pin
+                           shapes also drawn as metal
+``kgeo.lef``               abstract with the outline, pins and blockages
+``kgeo.v``                 routed netlist
+``kgeo_pg.v``              routed netlist with VDD and VSS
+``kgeo_func.sdc``          functional mode, standalone
+``kgeo_shift.sdc``         shift mode, standalone
+``kgeo_func_nodrive.sdc``  functional mode without its driving cells
+``kgeo_<corner>.lib``      timing model of the functional mode for
+                           ``ss_100C_1v60``, ``tt_025C_1v80`` and
+                           ``ff_n40C_1v95``
+``kgeo_<corner>.spef``     parasitics with the maximum, nominal and minimum
+                           RC rules
+``kgeo_pin_order.txt``     pin order of the north and west edges
+``README.txt``             the views' own notes
+=========================  ===================================================
+
+The top level must take these points into account when it reads the views:
+
+* The models carry no clock uncertainty, so the top level applies its own.
+* The setup and hold constraints of the models include the block's derates
+  (0.95 early, 1.05 late), while the clock-to-output and clock tree delays
+  include none. The top level's cell derate therefore scales these delays as
+  it scales its own cells, and must not be applied to the constraints.
+* The ``area`` attribute of the model is the area of the block's cells and
+  memories (2,314,775 um2 in the frozen model), not the die area.
+* The SDC files source nothing and carry the port budgets against one
+  register of the block near the mean clock arrival. The models were written
+  with ``kgeo_func_nodrive.sdc``, because the top level times its own
+  drivers.
+* ``make check-views`` compares the ss and ff models with flat timing of the
+  routed netlist and its SPEF at every link, register and scan port, within
+  10 ps. The largest differences were 6.5 ps at ss and 2.1 ps at ff for the
+  frozen views, and 6.6 ps and 2.0 ps for the ECO's. The reset arcs, the
+  crossings between the two clocks inside the block, slews other than 0 ns
+  and loads other than 10 fF are not compared.
+* Flat timing of ``kgeo.v`` needs the kit's typical views of the three
+  memories as well.

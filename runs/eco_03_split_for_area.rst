@@ -28,7 +28,7 @@ timed with the updated extraction (ECO 01), now also gives the setup slack
 at every input of these cells. The swap stage splits a cell where the group
 that goes behind the gate had at least 0.8 ns, and takes for an AOI22 or
 OAI22 the pair with more slack. The other cells go to drive 2 as before.
-3,637 cells were split and 1,343 swapped.
+3,637 cells were split, 1,333 went to drive 2, and the ten XOR3 and XNOR3 cells were split as before.
 
 ============================  ==========  ==========
 figure                        ECO 02      ECO 03

@@ -30,15 +30,8 @@ foreach scene {slow fast} {
 }
 
 # Reports
-set summary [open $reports_dir/$::env(LABEL)_summary.txt w]
-foreach scene [sta::scenes] {
-    set name [$scene name]
-    puts $summary [format "setup_wns_%s_ns %.3f" $name [expr {[sta::worst_slack_scene $scene max] * 1e9}]]
-    puts $summary [format "setup_tns_%s_ns %.3f" $name [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}]]
-    puts $summary [format "hold_wns_%s_ns %.3f" $name [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
-}
-close $summary
-puts [read [open $reports_dir/$::env(LABEL)_summary.txt]]
+source [file join [file dirname [info script]] summary.tcl]
+write_summary $reports_dir/$::env(LABEL)_summary.txt
 report_checks -path_delay max -scene slow -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3 \
     > $reports_dir/$::env(LABEL)_setup_paths.rpt
 report_checks -path_delay min -scene fast -group_path_count 10 -endpoint_path_count 1 -digits 3 \

@@ -7,7 +7,7 @@ ECO_LOG_DIR := $(ECO_FLOW_DIR)/logs
 ECO_SIGNOFF_CONFIG := signoff/kgeo_eco.toml
 ECO_SIGNOFF_OUT := $(BUILD_DIR)/signoff/kgeo_eco
 
-ECO_COMMON := eco/setup.tcl $(SDC_PARTS) $(KIT_FILES) $(ECO_KIT_FILES)
+ECO_COMMON := eco/setup.tcl eco/summary.tcl $(SDC_PARTS) $(KIT_FILES) $(ECO_KIT_FILES)
 ECO_ENV := ECO_KIT_DIR=$(ECO_KIT_DIR) ECO_RESULTS_DIR=$(ECO_FLOW_DIR) ECO_REPORTS_DIR=$(ECO_FLOW_DIR)/reports \
 	KIT_DIR=$(KIT_DIR) SDC_FILE=$(SDC) FLOW_THREADS=$(FLOW_THREADS) FROZEN_DB=$(FLOW_DIR)/7_final.odb \
 	INPUT_SLACK=$(ECO_DIR)/assess/updated_input_slack.txt
@@ -131,12 +131,12 @@ eco-assess: $(ECO_ASSESS_DIR)/kit_summary.txt $(ECO_ASSESS_DIR)/updated_summary.
 
 $(ECO_ASSESS_DIR)/updated_input_slack.txt: $(ECO_ASSESS_DIR)/updated_summary.txt
 
-$(ECO_ASSESS_DIR)/kit_summary.txt: $(FLOW_DIR)/7_final.odb eco/assess.tcl $(SDC_PARTS) $(KIT_FILES)
+$(ECO_ASSESS_DIR)/kit_summary.txt: $(FLOW_DIR)/7_final.odb eco/assess.tcl eco/summary.tcl $(SDC_PARTS) $(KIT_FILES)
 	@mkdir -p $(@D)
 	$(ECO_ASSESS_ENV) RCX_DIR=$(PDK_ROOT)/sky130A/libs.tech/openlane LABEL=kit $(LAYOUT_RUN) eco/assess.tcl \
 		> $(@D)/kit.log 2>&1 || { tail -n 20 $(@D)/kit.log; exit 1; }
 
-$(ECO_ASSESS_DIR)/updated_summary.txt: $(FLOW_DIR)/7_final.odb eco/assess.tcl $(SDC_PARTS) $(KIT_FILES) $(ECO_KIT_FILES)
+$(ECO_ASSESS_DIR)/updated_summary.txt: $(FLOW_DIR)/7_final.odb eco/assess.tcl eco/summary.tcl $(SDC_PARTS) $(KIT_FILES) $(ECO_KIT_FILES)
 	@mkdir -p $(@D)
 	$(ECO_ASSESS_ENV) RCX_DIR=$(ECO_KIT_DIR)/rcx LABEL=updated $(LAYOUT_RUN) eco/assess.tcl \
 		> $(@D)/updated.log 2>&1 || { tail -n 20 $(@D)/updated.log; exit 1; }

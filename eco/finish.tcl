@@ -7,37 +7,11 @@ foreach scene {slow typical fast} {
     read_spef -corner $scene $results_dir/eco_2_repair_$scene.spef
 }
 
-# Cells as they stand before repair, which may resize, add and move them
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
-}
-
 # Last repair round
 # Buffers that the repair stage adds are judged on estimated wires. Once
 # routed, a few of them drive more than the limits allow, so slew, load and
 # timing are repaired once more on the extracted wires.
-remove_fillers
-global_route -start_incremental
-repair_design -slew_margin 10
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 0.1
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 0.05
-
-set changed [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
-    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
-        dict set changed $name 1
-    }
-}
-puts "cells added, resized or moved: [dict size $changed]"
-legalize_changed $changed
-unroute_nets_of $changed
-global_route -end_incremental -congestion_report_file $reports_dir/congestion_finish.rpt
-detailed_route -output_drc $reports_dir/finish_drc.rpt -droute_end_iter 64 -verbose 1
+lassign [repair_round finish] changed unrouted
 
 # Antennas
 # Nets routed again can break the antenna rule anew. Diodes are added and
@@ -134,11 +108,6 @@ write_verilog $results_dir/final.v
 extract_corners $results_dir/kgeo
 
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/final_electrical.rpt
-set ::scan_en_free 0
-read_constraints $reports_dir/sdc_read_finish_final.log
-write_summary $reports_dir/final_summary.txt
-report_checks -path_delay max -scene slow -group_path_count 20 -fields {slew cap fanout} -digits 3 \
-    > $reports_dir/final_setup_paths.rpt
-report_checks -path_delay min -scene fast -group_path_count 20 -digits 3 > $reports_dir/final_hold_paths.rpt
+report_stage final
 report_checks -path_delay max -scene slow -group_path_count 100000 -endpoint_path_count 1 -format end -digits 3 \
     > $reports_dir/final_setup_endpoints.rpt

@@ -62,17 +62,7 @@ proc read_list {path} {
     return $names
 }
 
-proc write_summary {file} {
-    set summary [open $file w]
-    foreach scene [sta::scenes] {
-        set name [$scene name]
-        puts $summary [format "setup_wns_%s_ns %.3f" $name [expr {[sta::worst_slack_scene $scene max] * 1e9}]]
-        puts $summary [format "setup_tns_%s_ns %.3f" $name [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}]]
-        puts $summary [format "hold_wns_%s_ns %.3f" $name [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
-    }
-    close $summary
-    puts [read [open $file]]
-}
+source [file join [file dirname [info script]] summary.tcl]
 
 # Extraction with the updated rules, each corner at its own extreme
 proc extract_corners {prefix} {
@@ -125,4 +115,50 @@ proc unroute_nets_of {changed} {
         }
     }
     return [dict size $nets]
+}
+
+# Repair round on extracted wires
+# Margins as in the frozen finish stage: 10% of slew, 100 ps of setup and
+# 50 ps of hold, for the nets that are routed again. scan_en is free during
+# the slew repair because sign-off holds its buffer tree to the limit too.
+# Every cell that the repair adds, resizes or moves is legalized and its nets
+# are routed again. The procedure returns those cells and the count of nets.
+proc repair_round {label} {
+    set before [dict create]
+    foreach inst [$::block getInsts] {
+        dict set before [$inst getName] "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+
+    remove_fillers
+    global_route -start_incremental
+    repair_design -slew_margin 10
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -setup -setup_margin 0.1
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin 0.05
+
+    set changed [dict create]
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        set now "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+        if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+            dict set changed $name 1
+        }
+    }
+    puts "cells added, resized or moved: [dict size $changed]"
+    legalize_changed $changed
+    set unrouted [unroute_nets_of $changed]
+    global_route -end_incremental -congestion_report_file $::reports_dir/congestion_$label.rpt
+    detailed_route -output_drc $::reports_dir/${label}_drc.rpt -droute_end_iter 64 -verbose 1
+    return [list $changed $unrouted]
+}
+
+# Timing of a stage in the functional mode, as in operation
+proc report_stage {label} {
+    set ::scan_en_free 0
+    read_constraints $::reports_dir/sdc_read_${label}_final.log
+    write_summary $::reports_dir/${label}_summary.txt
+    report_checks -path_delay max -scene slow -group_path_count 20 -fields {slew cap fanout} -digits 3 \
+        > $::reports_dir/${label}_setup_paths.rpt
+    report_checks -path_delay min -scene fast -group_path_count 20 -digits 3 > $::reports_dir/${label}_hold_paths.rpt
 }

@@ -95,10 +95,5 @@ close $summary
 
 # Timing on the updated rules
 extract_corners $results_dir/eco_1_swap
-set ::scan_en_free 0
-read_constraints $reports_dir/sdc_read_swap_final.log
-write_summary $reports_dir/swap_summary.txt
-report_checks -path_delay max -scene slow -group_path_count 20 -fields {slew cap fanout} -digits 3 \
-    > $reports_dir/swap_setup_paths.rpt
-report_checks -path_delay min -scene fast -group_path_count 20 -digits 3 > $reports_dir/swap_hold_paths.rpt
+report_stage swap
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/swap_electrical.rpt

@@ -320,9 +320,9 @@ The top level must take these points into account when it reads the views:
   drivers.
 * ``make check-views`` compares the ss and ff models with flat timing of the
   routed netlist and its SPEF at every link, register and scan port, within
-  10 ps. The largest differences were 6.5 ps at ss and 2.1 ps at ff for the
-  frozen views, and 6.6 ps and 2.0 ps for the ECO's. The reset arcs, the
-  crossings between the two clocks inside the block, slews other than 0 ns
-  and loads other than 10 fF are not compared.
+  10 ps. In the release build the largest differences were 6.5 ps at ss and
+  2.1 ps at ff for the frozen views, and 6.9 ps and 2.0 ps for the ECO's. The
+  reset arcs, the crossings between the two clocks inside the block, slews
+  other than 0 ns and loads other than 10 fF are not compared.
 * Flat timing of ``kgeo.v`` needs the kit's typical views of the three
   memories as well.

@@ -88,3 +88,6 @@ to 2.8 um wider, which moves it in the legalizer. The capacitance cost alone
 is within the margin, so the ECO can keep the frozen netlist's structure and
 repair what the swaps break. Hold keeps its margin. Nothing was checked here
 beyond timing and the cell count.
+
+Paths that start or end at a memory are timed with its typical-only view and
+its derates, so their slacks, like the memories' power, are estimates.

@@ -89,3 +89,6 @@ slew repair that followed took most of it back (1,577 resized, 604 buffers)
 and setup missed by 2.1 ns. With the slew checked for each cell before it
 was kept, 1,411 cells saved 2,400 um2, too little alone. ECO 03 takes the
 area back in the swap itself.
+
+Paths that start or end at a memory are timed with its typical-only view and
+its derates, so their slacks, like the memories' power, are estimates.

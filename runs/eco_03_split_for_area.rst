@@ -68,3 +68,6 @@ targets at 46.75%, four-state reset, scan shift through the eight frozen
 chains, and memory drivers. The sign-off command's frozen, size, equiv,
 gatesim, slack and electrical checks passed on this layout in a run of
 their own.
+
+Paths that start or end at a memory are timed with its typical-only view and
+its derates, so their slacks, like the memories' power, are estimates.

@@ -28,3 +28,5 @@ eco_02c_drive2_signoff,signoff,0.317,0.000,0.134,,0,605920,eco_02_first_pass
 eco_03a_split_swap,eco_swap,-0.261,-0.933,0.134,,0,,eco_03_split_for_area
 eco_03b_split_finish,eco_finish,0.100,0.000,0.139,,0,619191,eco_03_split_for_area
 signoff_03_eco_whole,signoff,0.380,0.000,0.133,,0,598792,signoff_03_eco_whole
+signoff_04_release_frozen,release,0.759,0.000,0.124,,0,576301,signoff_04_release
+signoff_04_release_eco,release,0.380,0.000,0.133,,0,598792,signoff_04_release

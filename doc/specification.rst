@@ -601,8 +601,9 @@ met5 straps that cross them.
 
 The drop budget is 3% of 1.8 V (54 mV) per rail, shared with the processor's
 own grid. Eight memories at 6 mW and about 40 mW of logic draw about 88 mW,
-49 mA per rail. With 22 met5 straps per net, each carries 2.2 mA. A strap fed
-at both ends with an even load drops ``I * R / 8`` at its middle. With
+49 mA per rail. With 22 met5 straps on VDD (23 on VSS), each carries up to
+2.2 mA. A strap fed at both ends with an even load drops ``I * R / 8`` at its
+middle. With
 0.0285 ohm per square over 2,495 um at 3.2 um width, ``R`` is 22.2 ohm, so the
 drop is 6.1 mV. met4 fed every 54.4 um stays under 0.1 mV even at three times
 the average density, and met1 under 0.01 mV. The block so takes about 6 mV of
@@ -610,7 +611,7 @@ the 54 mV, which leaves room for a logic estimate three times too low and
 gives most of the budget to the processor. The 27.2 um met4 pitch puts a strap
 of each net in every 74 um channel. The sign-off drop analysis of the routed
 design, fed at the straps' west and east ends, gives 5.4 mV (0.30%) on the
-workload's 81.6 mW.
+workload's 81.6 mW, and 5.4 mV on the ECO's 82.8 mW.
 
 Clock structure
 ---------------

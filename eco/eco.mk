@@ -96,11 +96,24 @@ check-floorplan-eco: $(ECO_FLOW_DIR)/final.def $(REPORT_DIR)/scan_chains.rpt
 	$(CHECK_FLOORPLAN) --stage routed --def $(ECO_FLOW_DIR)/final.def --pin-order $(PIN_ORDER) \
 		--chains $(REPORT_DIR)/scan_chains.rpt
 
+# Clock report of the ECO's layout
+# The cells that the ECO keeps have the same models in the kit's Liberty and
+# in the updated one, so the frozen flow's report serves, on the ECO's wires.
+.PHONY: clock-report-eco
+clock-report-eco: $(ECO_FLOW_DIR)/reports/clock_report.txt
+
+$(ECO_FLOW_DIR)/reports/clock_report.txt: $(ECO_FINAL_VIEWS) scripts/clock_report.tcl $(SDC_FILES)
+	@mkdir -p $(ECO_LOG_DIR)
+	$(FLOW_ENV) REPORTS_DIR=$(ECO_FLOW_DIR)/reports INPUT_DB=$(ECO_FLOW_DIR)/final.odb \
+		SPEF_PREFIX=$(ECO_FLOW_DIR)/kgeo_ $(CLOCK_REPORT) > $(ECO_LOG_DIR)/clock_report.log 2>&1 \
+		|| { tail -n 20 $(ECO_LOG_DIR)/clock_report.log; exit 1; }
+	@cat $@
+
 # The project's own checks on the ECO: no withdrawn cell, equal to the
-# frozen netlist, the floorplan targets, and the four-state, scan shift and
-# memory-driver checks on its netlist. The chains are the frozen ones, since
-# the ECO changes no flop.
-ECO_CHECK_STEPS := check-withdrawn-eco equiv-eco check-floorplan-eco
+# frozen netlist, the floorplan targets, the clock report, and the
+# four-state, scan shift and memory-driver checks on its netlist. The chains
+# are the frozen ones, since the ECO changes no flop.
+ECO_CHECK_STEPS := check-withdrawn-eco equiv-eco check-floorplan-eco clock-report-eco
 signoff-eco-checks: eco
 	@failed=0; \
 	for step in $(ECO_CHECK_STEPS); do \

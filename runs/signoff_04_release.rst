@@ -124,7 +124,10 @@ The views check passed on both layouts, with the Liberty models within 6.5
 ps (frozen) and 6.9 ps (ECO) of flat timing at ss and 2.1 ps and 2.0 ps at ff,
 and its three bad inputs failed as they should. The project's clock report
 gave clk_core a skew of 0.35 ns at ss on the frozen layout (insertion 3.46 to
-3.81 ns); it is not run on the ECO, whose clock trees the frozen check holds.
+3.81 ns). It was not part of the ECO's checks in this build. Added to them
+afterwards (``make clock-report-eco``) and run on the same ECO layout in the
+working tree, it gives 0.39 ns at ss (insertion 3.58 to 3.97 ns), and a
+clock-pin slew of at most 86 ps at tt.
 
 Memory timing, memory power, the block's power and the drop rest on the
 memories' typical-only views and on 6 mW for each memory, so they are

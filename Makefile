@@ -98,6 +98,7 @@ $(FLOW_DIR)/4_place.odb $(FLOW_DIR)/kgeo_placed.def $(FLOW_DIR)/kgeo_placed.v $(
 include eco/kit.mk
 include eco/eco.mk
 include flow/handoff.mk
+include eco/memclk/memclk.mk
 
 # Reports and picture
 reports: $(REPORT_DIR)/place_summary.txt

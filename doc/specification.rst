@@ -801,6 +801,107 @@ proved equal to the frozen one, register by register. The frozen
 synthesized netlist gets the same replacements, with drive-2 cells
 throughout, and serves as the ECO's synthesized netlist in sign-off.
 
+Memory clock gates (release 1.1)
+--------------------------------
+
+Release 1.1 stops each memory's clock in the cycles in which the memory is
+not accessed. The macros' Liberty charges the same energy on ``clk0`` at
+every edge, selected or not, so in release 1.0 the eight memories draw their
+full clock power on every ``clk_core`` cycle although each is accessed on a
+few percent of them. Release 1.1 is made as a functional ECO on the routed
+layout of the ECO onto the kit update, and changes nothing else in the
+block's function.
+
+Gate and enable
+~~~~~~~~~~~~~~~
+
+In each memory wrapper ``clk0`` comes from a ``kgeo_clock_gate``
+(``sky130_fd_sc_hd__sdlclkp``) on ``clk_core``. Its enable is
+``~csb_q & ~scan_mode``, the request register's chip select, active for a
+read or a write, with scan mode low. The gate's latch takes the enable while
+the clock is low, so exactly the edge at which the macro samples an active
+chip select passes, and no other. Back-to-back accesses keep the gate open
+for as many edges. The request register itself is unchanged, so the macro
+sees the same inputs at the same edges as in release 1.0.
+
+The gate's test input is tied low, an exception to the rule that every
+clock gate takes ``scan_en`` there. The macro is no scan element. With the
+gate open in shift or capture, the macro would be clocked with whatever the
+chains hold in the request registers and would write the tables at random,
+which is what release 1.0 does. In release 1.1 the memories see no clock
+edge while ``scan_mode`` is high, and their contents survive a scan test.
+
+Read data while the clock is stopped
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A macro with a stopped clock keeps driving the word of its last read. The
+read data register behind it still samples every cycle, and so holds that
+word too. Every unit takes a memory's read data only in the cycle fixed by
+its own access, two cycles after it presented chip select to the wrapper
+(the event pipeline for knots, heights and attitude samples, and the
+flight counters for table and window reads through the register port). A
+held word is therefore never used. Note that the kit's simulation model
+drives its read data unknown one nanosecond after every clock edge, so only
+the gated design shows the held word in simulation.
+
+Leaving scan mode
+~~~~~~~~~~~~~~~~~
+
+The last shift can leave a request register with chip select and write
+enable active. If ``scan_mode`` then fell with the clock running, the first
+edge would write that word. The tester must therefore leave scan mode in
+this order:
+
+#. ``scan_en`` low, with ``scan_mode`` still high,
+#. ``rst_core_n`` low,
+#. at least one ``clk_core`` rising edge,
+#. ``scan_mode`` low, with ``rst_core_n`` still low,
+#. the usual reset release.
+
+In scan mode the request registers' synchronous clear takes ``rst_core_n``
+straight from the pin, so the edge in step 3 clears chip select and write
+enable in every wrapper. The same edge clears the edge-aligned stage of the
+core reset synchronizer, which drives the clear once scan mode ends. The
+memory clocks stay stopped through all five steps. We chose this order over
+adding the core reset to the gate's enable. The edge-aligned reset stage is
+itself loaded by the shift, so an enable that waited for it would still
+need the same edge, and the asynchronous reset would cut short an access
+that is under way when ``rst_core_n`` falls, which release 1.0 completes.
+
+Timing
+~~~~~~
+
+The gate adds its insertion delay to each memory's clock, so the memories
+are clocked later than the registers around them. Setup into the read data
+registers loses that delay, and hold at the memories' inputs gains it, which
+the ECO's hold repair covers with delay on those inputs. The enable path
+from ``csb_q`` to the gate has most of a cycle.
+
+Expected power
+~~~~~~~~~~~~~~
+
+The access rates below are the share of ``clk_core`` cycles with chip
+select active in the workload run, read from the activity of the release
+1.0 sign-off of the ECO onto the kit update. A memory's clock energy per
+cycle is its Liberty's rise and fall energy on ``clk0``. Leakage stays.
+
+===============================  ============  ===========  =========  =========
+memory                           energy/cycle  access rate  1.0 (mW)   1.1 (mW)
+===============================  ============  ===========  =========  =========
+``u_att_even``, ``u_att_odd``    27.6 pJ       11.3%        2.23 each  0.27 each
+``u_knot_ee``                    19.2 pJ       3.27%        1.54       0.06
+``u_knot_eo``, ``_oe``, ``_oo``  19.2 pJ       2.92%        1.54 each  0.05 each
+``u_height_lo``                  18.8 pJ       1.39%        1.51       0.03
+``u_height_hi``                  18.8 pJ       1.69%        1.51       0.03
+total                                                       13.7       0.8
+===============================  ============  ===========  =========  =========
+
+The memories' share so falls by about 12.8 mW. The eight gates clock on
+every cycle and add about 0.03 mW. The block's figure should then drop from
+82.8 mW to about 70 mW, of which 48 mW is the 6 mW per memory that the
+specification's power target adds to each macro whatever its activity.
+These figures rest on the memories' typical-only views and are estimates.
+
 Module boundaries
 -----------------
 

@@ -194,7 +194,8 @@ ci-equiv: $(FLOW_DIR)/kgeo_placed.v
 	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_DIR)/kgeo_placed.v EQUIV_DIR="$$(cd $(FLOW_DIR) && pwd -P)/equiv"
 
 CI_STEPS := ci-signoff ci-flow check-flow-selftest check-floorplan check-floorplan-selftest \
-	signoff-early ci-equiv checks checks-selftest eco-kit check-withdrawn-selftest
+	signoff-early ci-equiv checks checks-selftest eco-kit check-withdrawn-selftest memclk-bench \
+	check-macro-drivers-memclk-selftest
 
 # Every step runs, and the last line counts them.
 ci:
@@ -211,14 +212,16 @@ clean-flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(STAMP_DIR) $(LOG_DIR) $(REPORT_DIR)
 
 # Whole sign-off
-# From a clean checkout: synthesis to GDS and the ECO onto the updated kit,
-# the sign-off command on each layout, and the project's own checks on each.
+# From a clean checkout: synthesis to GDS, the ECO onto the updated kit and
+# the memory clock ECO of release 1.1, the sign-off command on each layout,
+# and the project's own checks on each.
 # Every part runs, and the last line counts them.
-SIGNOFF_STEPS := signoff-run signoff-checks check-floorplan-routed clock-report signoff-eco-run signoff-eco-checks
+SIGNOFF_STEPS := signoff-run signoff-checks check-floorplan-routed clock-report signoff-eco-run signoff-eco-checks \
+	signoff-memclk-run signoff-memclk-checks
 SIGNOFF_OUT := $(BUILD_DIR)/signoff/kgeo
 
 .PHONY: signoff signoff-run signoff-checks
-signoff: gds eco
+signoff: gds eco memclk
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 		echo "== $$step"; \

@@ -1,6 +1,6 @@
 # Kosciusko-GEO release 1.1, sign-off of the memory clock gates added by a
 # functional ECO on the ECO's layout
-include = ["signoff/kgeo.limits.toml", "build/memclk/flow/frozen_except.toml"]
+include = ["signoff/kgeo.limits.toml", "build/memclk/flow/memclk_except.toml"]
 name = "kgeo_memclk"
 design = "design_memclk.json"
 
@@ -153,3 +153,24 @@ sources.VSS = [
     ["met5", 1.0, 1180.48], ["met5", 2494.04, 1180.48],
     ["met5", 1.0, 1234.88], ["met5", 2494.04, 1234.88],
 ]
+
+# Faults of the memory clock gates
+# The locked testbench holds scan_mode low, so the unit testbench of the
+# gated memory path catches these. Each is a patch on the 1.1 RTL copy.
+[[fault]]
+name = "memory_clock_enable_stuck_off"
+build = "make memclk-rtl && patch -s -d build/memclk -p1 < tests/faults/memclk_enable_stuck_off.patch"
+command = "make memclk-bench"
+says = "clk0 gave 0 edges"
+
+[[fault]]
+name = "memory_clock_enable_late"
+build = "make memclk-rtl && patch -s -d build/memclk -p1 < tests/faults/memclk_enable_late.patch"
+command = "make memclk-bench"
+says = "clk0 gave 0 edges"
+
+[[fault]]
+name = "memory_clock_open_in_scan"
+build = "make memclk-rtl && patch -s -d build/memclk -p1 < tests/faults/memclk_scan_open.patch"
+command = "make memclk-bench"
+says = "scan shift and capture: kgeo_sram_32x512 clk0 gave 1 edges"

@@ -12,8 +12,8 @@ class CheckError(Exception):
 
 
 # Liberty
-# Only what the check needs is kept: pin directions and functions, bus
-# widths, and the flop and latch groups with their clear and preset.
+# Only what the check needs is kept: cell and pin attributes, bus widths,
+# and the flop and latch groups with their clear and preset.
 def read_liberty(path, cells):
     types = {}
     own_cells = {}
@@ -29,7 +29,7 @@ def read_liberty(path, cells):
             name = opened.group(2).split(",")[0].strip().strip('"')
             group = {"kind": kind, "name": name, "attributes": {}}
             if kind == "cell":
-                current_cell = {"pins": {}, "sequential": []}
+                current_cell = {"pins": {}, "sequential": [], "attributes": group["attributes"]}
                 own_cells[name] = current_cell
             elif kind in ("pin", "bus") and current_cell is not None and stack[-1]["kind"] == "cell":
                 current_cell["pins"][name] = group
@@ -84,6 +84,121 @@ def cell_kind(cell):
         if function in (f"!{inputs[0]}", f"{inputs[0]}'", f"!({inputs[0]})"):
             return "inverter"
     return "logic"
+
+
+def pins_of(cell, direction):
+    return [name for name, pin in cell["pins"].items() if pin["attributes"].get("direction") == direction]
+
+
+# Liberty functions
+# Inversion binds first, then XOR, then AND (also written as a space
+# between operands), then OR.
+FUNCTION_TOKEN = re.compile(r"\s*([A-Za-z_][A-Za-z0-9_]*|[01]|[!'&*|+^()])")
+
+
+def evaluate(function, values):
+    tokens = []
+    position = 0
+    text = function.strip()
+    while position < len(text):
+        match = FUNCTION_TOKEN.match(text, position)
+        if not match:
+            raise CheckError(f"cannot read the Liberty function '{function}'")
+        tokens.append(match.group(1))
+        position = match.end()
+        while position < len(text) and text[position].isspace():
+            position += 1
+    index = 0
+
+    def peek():
+        return tokens[index] if index < len(tokens) else None
+
+    def take():
+        nonlocal index
+        index += 1
+        return tokens[index - 1]
+
+    def starts_operand(token):
+        return token is not None and (token in ("!", "(", "0", "1") or token[0].isalpha() or token[0] == "_")
+
+    def primary():
+        token = take() if peek() is not None else None
+        if token == "!":
+            return not primary()
+        if token == "(":
+            value = either()
+            if peek() != ")":
+                raise CheckError(f"unbalanced parentheses in the Liberty function '{function}'")
+            take()
+        elif token in ("0", "1"):
+            value = token == "1"
+        elif token is not None and token in values:
+            value = values[token]
+        else:
+            raise CheckError(f"the Liberty function '{function}' names an unknown input '{token}'")
+        while peek() == "'":
+            take()
+            value = not value
+        return value
+
+    def exclusive():
+        value = primary()
+        while peek() == "^":
+            take()
+            value = value != primary()
+        return value
+
+    def both():
+        value = exclusive()
+        while peek() in ("&", "*") or starts_operand(peek()):
+            if peek() in ("&", "*"):
+                take()
+            value = exclusive() and value
+        return value
+
+    def either():
+        value = both()
+        while peek() in ("|", "+"):
+            take()
+            value = both() or value
+        return value
+
+    result = either()
+    if index != len(tokens):
+        raise CheckError(f"cannot read the Liberty function '{function}'")
+    return result
+
+
+def is_nor2(cell):
+    inputs = pins_of(cell, "input")
+    outputs = pins_of(cell, "output")
+    if len(inputs) != 2 or len(outputs) != 1 or cell["sequential"]:
+        return False
+    function = cell["pins"][outputs[0]]["attributes"].get("function")
+    if not function:
+        return False
+    for first in (False, True):
+        for second in (False, True):
+            values = {inputs[0]: first, inputs[1]: second}
+            if evaluate(function, values) != (not (first or second)):
+                return False
+    return True
+
+
+# A clock gate for the memories must hold its output low while stopped,
+# because the macros sample on the rising edge of clk0. Liberty calls that
+# kind latch_posedge (with or without control or observation pins).
+def clock_gate_pins(cell):
+    if not cell["attributes"].get("clock_gating_integrated_cell", "").startswith("latch_posedge"):
+        return None
+    roles = {}
+    for name, pin in cell["pins"].items():
+        for role in ("clock", "enable", "test", "out"):
+            if pin["attributes"].get(f"clock_gate_{role}_pin") == "true":
+                roles.setdefault(role, []).append(name)
+    if any(len(roles.get(role, [])) != 1 for role in ("clock", "enable", "out")) or len(roles.get("test", [])) > 1:
+        return None
+    return {role: names[0] for role, names in roles.items()}
 
 
 def asynchronous_controls(cell):
@@ -385,7 +500,7 @@ def trace(bit, netlist, cells, drivers, limit=64):
             return {"source": "constant", "value": cell["pins"][pin_name]["attributes"]["function"],
                     "stages": stages}
         if kind == "flop":
-            return {"source": "flop", "instance": name, "master": master,
+            return {"source": "flop", "instance": name, "master": master, "pin": pin_name,
                     "asynchronous": asynchronous_controls(cell), "stages": stages}
         if kind in ("buffer", "inverter"):
             stages.append((kind, name, master))
@@ -396,7 +511,7 @@ def trace(bit, netlist, cells, drivers, limit=64):
                 return {"source": "undriven", "net": f"{name}/{input_pin}", "stages": stages}
             bit = bits[0]
             continue
-        return {"source": kind, "instance": name, "master": master, "stages": stages}
+        return {"source": kind, "instance": name, "master": master, "pin": pin_name, "stages": stages}
     return {"source": f"a chain of more than {limit} stages", "stages": stages}
 
 
@@ -435,6 +550,79 @@ def judge(pin, result, clock_port):
     return None
 
 
+def inverters_of(result):
+    return sum(1 for kind, _, _ in result["stages"] if kind == "inverter")
+
+
+def trace_pin(instance, pin, netlist, cells, drivers):
+    bits = netlist.instances[instance][1].get(pin, [])
+    if len(bits) != 1:
+        return None
+    return trace(bits[0], netlist, cells, drivers)
+
+
+# Gated memory clock
+# With --gated-clock, clk0 is the output of a clock gate reached through
+# buffers alone. The gate runs on the core clock, its test input is tied
+# low, and its enable is the NOR of the flop behind csb0 and the scan mode
+# port, so the memory sees no edge in scan mode.
+def judge_gated_clock(memory, clock_result, select_result, netlist, cells, drivers, clock_port, scan_port):
+    where = f"{memory}/clk0"
+    gate = clock_result.get("instance")
+    roles = clock_gate_pins(cells[clock_result["master"]]) if clock_result["source"] == "logic" else None
+    if roles is None or clock_result["pin"] != roles["out"] or inverters_of(clock_result):
+        return [f"{where} is not a clock gate output through buffers: {describe(clock_result)}"]
+
+    faults = []
+    gate_clock = trace_pin(gate, roles["clock"], netlist, cells, drivers)
+    if gate_clock is None:
+        faults.append(f"{where} gate {gate}/{roles['clock']} is not connected")
+    elif gate_clock["source"] != "port" or gate_clock["port"] != clock_port or inverters_of(gate_clock) % 2:
+        faults.append(f"{where} gate {gate}/{roles['clock']} is not the {clock_port} port through buffers: "
+                      f"{describe(gate_clock)}")
+
+    if "test" in roles:
+        test = trace_pin(gate, roles["test"], netlist, cells, drivers)
+        if test is None:
+            faults.append(f"{where} gate {gate}/{roles['test']} is not connected")
+        elif test["source"] != "constant" or test["value"] not in ("0", "1") \
+                or int(test["value"]) ^ (inverters_of(test) % 2) != 0:
+            faults.append(f"{where} gate {gate}/{roles['test']} is not tied low: {describe(test)}")
+
+    enable = trace_pin(gate, roles["enable"], netlist, cells, drivers)
+    if enable is None:
+        faults.append(f"{where} gate {gate}/{roles['enable']} is not connected")
+        return faults
+    if enable["source"] != "logic" or not is_nor2(cells[enable["master"]]) or inverters_of(enable) % 2:
+        faults.append(f"{where} gate {gate}/{roles['enable']} is not a two-input NOR through buffers: "
+                      f"{describe(enable)}")
+        return faults
+
+    nor = enable["instance"]
+    inputs = []
+    for pin in sorted(pins_of(cells[enable["master"]], "input")):
+        result = trace_pin(nor, pin, netlist, cells, drivers)
+        if result is None:
+            faults.append(f"{where} enable {nor}/{pin} is not connected")
+        else:
+            inputs.append(result)
+    if len(inputs) != 2:
+        return faults
+    seen = f"inputs from {describe(inputs[0])} and {describe(inputs[1])}"
+
+    if select_result is None or select_result["source"] != "flop" or inverters_of(select_result) % 2:
+        faults.append(f"{where} enable {nor} has no csb0 flop to take, {seen}")
+    elif not any(result["source"] == "flop" and result["instance"] == select_result["instance"]
+                 and result["pin"] == select_result["pin"] and inverters_of(result) % 2 == 0
+                 for result in inputs):
+        faults.append(f"{where} enable {nor} does not take flop {select_result['instance']} of csb0, {seen}")
+
+    if not any(result["source"] == "port" and result["port"] == scan_port and inverters_of(result) % 2 == 0
+               for result in inputs):
+        faults.append(f"{where} enable {nor} does not take the {scan_port} port, {seen}")
+    return faults
+
+
 def describe(result):
     source = result["source"]
     if source == "flop":
@@ -460,6 +648,9 @@ def main():
     parser.add_argument("--macros", nargs="+", required=True, help="memory masters to check")
     parser.add_argument("--clock", default="clk_core", help="port that must clock the memories")
     parser.add_argument("--expect", type=int, help="number of memory instances the netlist must hold")
+    parser.add_argument("--gated-clock", action="store_true",
+                        help="clk0 must come from a clock gate on --clock, enabled by csb0 and --scan-mode")
+    parser.add_argument("--scan-mode", default="scan_mode", help="port that must close the memory clock gates")
     args = parser.parse_args()
 
     try:
@@ -493,6 +684,7 @@ def main():
             cell = cells[master]
             counts = {}
             deepest = 0
+            traced = {}
             for pin_name, pin in sorted(cell["pins"].items()):
                 if pin["attributes"].get("direction") != "input":
                     continue
@@ -503,12 +695,21 @@ def main():
                 for position, bit in enumerate(bits):
                     label = pin_name if pin["width"] == 1 else f"{pin_name}[{pin['width'] - 1 - position}]"
                     result = trace(bit, netlist, cells, drivers)
+                    traced[label] = result
+                    deepest = max(deepest, len(result["stages"]))
+                    if args.gated_clock and pin_name == "clk0":
+                        continue
                     problem = judge(pin_name, result, args.clock)
                     counts[result["source"]] = counts.get(result["source"], 0) + 1
-                    deepest = max(deepest, len(result["stages"]))
                     if problem:
                         faults.append(f"{name}/{label} {problem}: {describe(result)}")
-            words = {"flop": "from flops", "constant": "tied", "port": "from a port"}
+            if args.gated_clock and "clk0" in traced:
+                gate_faults = judge_gated_clock(name, traced["clk0"], traced.get("csb0"), netlist, cells, drivers,
+                                                args.clock, args.scan_mode)
+                source = "clock gate" if not gate_faults else traced["clk0"]["source"]
+                counts[source] = counts.get(source, 0) + 1
+                faults += gate_faults
+            words = {"flop": "from flops", "constant": "tied", "port": "from a port", "clock gate": "from a clock gate"}
             sources = ", ".join(f"{count} {words.get(source, source)}" for source, count in sorted(counts.items()))
             print(f"  {name} ({master}): input bits {sources}; at most {deepest} buffers or inverters")
     except CheckError as error:

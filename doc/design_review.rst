@@ -225,6 +225,97 @@ and the interface description.
        link first, slot ``k + 1`` modulo 256, radius up to 47,900 km).
      - tables run
 
+Findings of the release 1.1 review
+----------------------------------
+
+Rows 24 to 26 come from the reading of the ECO's release run that led to
+release 1.1. Rows 27 to 33 come from the review of the memory clock gates'
+plan, made the same way as the first review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 32 8 30 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 24
+     - The eight memories take ``clk_core`` on every cycle, and their Liberty
+       charges the same ``clk0`` energy selected or not: 13.7 of the 34.8 mW
+       that the instances draw in the ECO's release run, for access rates of
+       1.4 to 11.3%.
+     - minor
+     - Release 1.1 gates each memory's clock with a kit clock gate opened by
+       the request register's chip select (Memory clock gates).
+     - 1.1 sign-off, power; memory clock unit testbench
+   * - 25
+     - In shift and capture the memories are clocked with whatever the chains
+       leave in the request registers, so a scan test writes the tables at
+       random. No document said so.
+     - minor
+     - In release 1.1 the gates stay shut in scan mode, their test input tied
+       low. The integration notes state what a scan test does to the tables in
+       each release.
+     - memory clock unit testbench, scan shift and capture
+   * - 26
+     - With the enable following the request register alone, a register loaded
+       by the last shift with an active write writes at the first edge after
+       ``scan_mode`` falls.
+     - minor
+     - The specification gives the order for leaving scan mode (Leaving scan
+       mode), with the core reset low and an edge of each clock before
+       ``scan_mode`` falls.
+     - memory clock unit testbench, scan exit
+   * - 27
+     - Leaving scan mode out of order writes up to two words a memory, the
+       second one from logic ahead of the wrapper. The text said one.
+     - minor
+     - Text corrected. The order also stands in the integration notes.
+     - memory clock unit testbench, scan exit in order only
+   * - 28
+     - The first order took only a ``clk_core`` edge, which leaves the shifted
+       edge-aligned stage of the ``clk_reg`` reset synchronizer.
+     - minor
+     - Step 3 takes one rising edge of each clock. The ``clk_reg`` side
+       reaches the memories only through the core, which is held in reset.
+     - not simulated
+   * - 29
+     - No order was given for entering scan mode. ``scan_mode`` reaches the
+       gates' enables without a register, and a change just before an edge can
+       cut a selected memory's clock pulse short.
+     - minor
+     - Scan mode is entered with ``clk_core`` stopped or with the core reset
+       held for two edges.
+     - not simulated, an asynchronous event
+   * - 30
+     - The held read data paragraph gave two cycles of latency where the
+       wrappers have three, and left out the attitude store's copy returns.
+     - minor
+     - Text corrected.
+     - memory clock unit testbench, reads checked at three cycles
+   * - 31
+     - The power table's inputs did not give its totals without the memories'
+       leakage.
+     - minor
+     - The table states that both columns include leakage.
+     - 1.1 sign-off, power per memory
+   * - 32
+     - Clocks and test still said that every gate takes ``scan_en``, and Clock
+       structure had the memories on the tree directly.
+     - minor
+     - Both sections mention the memory gates of release 1.1.
+     - —
+   * - 33
+     - The kit's model keeps the macro selected while its clock is stopped
+       after an access. Nothing in the macro's views says what a long stop in
+       that state does.
+     - open
+     - None made. Letting one more edge through after each access would
+       deselect the macro as in release 1.0, for about 0.7 mW less saving.
+     - not run, no transistor-level model of the macro was simulated
+
 Checked and found sound
 -----------------------
 

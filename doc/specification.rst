@@ -515,9 +515,10 @@ Clocks and test
 ``clk_core`` (80 MHz) drives everything but the ``clk_reg`` side of the
 register port (25 MHz, asynchronous). Clock gating is by unit and by pipeline
 stage through ``kgeo_clock_gate`` (``sky130_fd_sc_hd__sdlclkp``), whose test
-enable is ``scan_en``. Every register is a scan register after layout: eight
-chains, chain 0 on ``clk_reg`` and chains 1 to 7 shared evenly on
-``clk_core``. No chain ends on a synchronizer's first stage. In the RTL the
+enable is ``scan_en``. Release 1.1 adds one gate on each memory's clock,
+whose test input is tied low (Memory clock gates). Every register is a scan
+register after layout: eight chains, chain 0 on ``clk_reg`` and chains 1 to
+7 shared evenly on ``clk_core``. No chain ends on a synchronizer's first stage. In the RTL the
 scan outputs are tied low and the chains are stitched by the layout scripts.
 The ``shift`` mode runs both clocks at 20 MHz with ``scan_en`` and
 ``scan_mode`` high.
@@ -619,7 +620,8 @@ Clock structure
 ``clk_core`` enters on the west edge at mid-street and reaches the eight
 memories' port-0 clock pins and about 8,000 registers, most of them behind
 about 180 clock gates (``kgeo_clock_gate``), one for each unit and pipeline
-stage. ``clk_reg`` serves the register port's 86 registers in the west strip.
+stage. In release 1.1 each memory's pin is behind a gate of its own, which
+takes the place of the leaf buffer that drove it. ``clk_reg`` serves the register port's 86 registers in the west strip.
 Port budgets count from the mean clock arrival at the registers, so the
 constraints are read again once the trees are built.
 
@@ -837,26 +839,31 @@ Read data while the clock is stopped
 A macro with a stopped clock keeps driving the word of its last read. The
 read data register behind it still samples every cycle, and so holds that
 word too. Every unit takes a memory's read data only in the cycle fixed by
-its own access, two cycles after it presented chip select to the wrapper
-(the event pipeline for knots, heights and attitude samples, and the
-flight counters for table and window reads through the register port). A
-held word is therefore never used. Note that the kit's simulation model
+its own access, three cycles after it presented chip select to the wrapper
+(the event pipeline for knots, heights and attitude samples, the flight
+counters for table and window reads through the register port, and the
+attitude store's copy returns). A held word is therefore never used. Note that the kit's simulation model
 drives its read data unknown one nanosecond after every clock edge, so only
-the gated design shows the held word in simulation.
+the gated design shows the held word in simulation. The model also keeps
+the last access's chip select sampled while its clock is stopped, so the
+macro stays selected with its clock low, for as long as the next access
+takes. The macro's views say nothing against that state, but no
+transistor-level run of a long stop was made.
 
 Leaving scan mode
 ~~~~~~~~~~~~~~~~~
 
 The last shift can leave a request register with chip select and write
 enable active. If ``scan_mode`` then fell with the clock running, the first
-edge would write that word. The tester must therefore leave scan mode in
-this order:
+edge would write that word, and the second edge a word that the shift left
+in the logic ahead of the wrapper, so up to two words a memory. The tester
+must therefore leave scan mode in this order:
 
 #. ``scan_en`` low, with ``scan_mode`` still high,
 #. ``rst_core_n`` low,
-#. at least one ``clk_core`` rising edge,
+#. at least one rising edge of ``clk_core`` and one of ``clk_reg``,
 #. ``scan_mode`` low, with ``rst_core_n`` still low,
-#. the usual reset release.
+#. the usual reset release, at least 160 ns after ``scan_mode`` falls.
 
 In scan mode the request registers' synchronous clear takes ``rst_core_n``
 straight from the pin, so the edge in step 3 clears chip select and write
@@ -867,6 +874,12 @@ adding the core reset to the gate's enable. The edge-aligned reset stage is
 itself loaded by the shift, so an enable that waited for it would still
 need the same edge, and the asynchronous reset would cut short an access
 that is under way when ``rst_core_n`` falls, which release 1.0 completes.
+The ``clk_reg`` edge clears the register port's side in the same way.
+
+Scan mode is entered with ``clk_core`` stopped, or with ``rst_core_n`` held
+low for two ``clk_core`` edges before ``scan_mode`` rises. ``scan_mode``
+reaches the gates' enables without a register, and a change just before an
+edge, while a memory is selected, could cut that memory's clock pulse short.
 
 Timing
 ~~~~~~
@@ -883,7 +896,9 @@ Expected power
 The access rates below are the share of ``clk_core`` cycles with chip
 select active in the workload run, read from the activity of the release
 1.0 sign-off of the ECO onto the kit update. A memory's clock energy per
-cycle is its Liberty's rise and fall energy on ``clk0``. Leakage stays.
+cycle is its Liberty's rise and fall energy on ``clk0``. Both columns of
+power include the memory's leakage (18 uW for a 32x512 memory, 9.5 uW for
+the others), which the gates leave as it is.
 
 ===============================  ============  ===========  =========  =========
 memory                           energy/cycle  access rate  1.0 (mW)   1.1 (mW)

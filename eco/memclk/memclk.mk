@@ -162,7 +162,8 @@ check-scan-memclk: $(MEMCLK_FLOW_DIR)/final.v $(REPORT_DIR)/scan_chains.rpt
 		--build $(MEMCLK_CHECKS_DIR)/scan
 
 MEMCLK_CHECK_STEPS := memclk-bench check-withdrawn-memclk check-floorplan-memclk clock-report-memclk \
-	check-xstate-memclk check-scan-memclk check-macro-drivers-memclk check-macro-drivers-memclk-selftest
+	check-xstate-memclk check-scan-memclk check-macro-drivers-memclk check-macro-drivers-memclk-selftest \
+	memory-timing
 
 signoff-memclk-checks: memclk
 	@failed=0; \
@@ -211,3 +212,18 @@ check-macro-drivers-memclk-selftest:
 		--netlist tests/cases/macro_drivers_gate_test.v,^FAIL )
 	$(call expect_check_failure,macro_drivers_gate_enable,$(DRIVER_CHECK) --gated-clock \
 		--netlist tests/cases/macro_drivers_gate_enable.v,^FAIL )
+
+# Memory clock arrival and memory path slack, before and after the gates
+MEMORY_TIMING = CELL_LIB_DIR=$(ECO_KIT_DIR)/lib MEMORY_LIBS="$(HANDOFF_MEMORY_LIBS)" SDC_FILE=$(SDC) \
+	FLOW_THREADS=$(FLOW_THREADS) $(LAYOUT_RUN) scripts/memory_timing.tcl
+
+.PHONY: memory-timing
+memory-timing: $(ECO_FLOW_DIR)/reports/memory_timing.txt $(MEMCLK_FLOW_DIR)/reports/memory_timing.txt
+
+$(ECO_FLOW_DIR)/reports/memory_timing.txt: $(ECO_FINAL_VIEWS) scripts/memory_timing.tcl $(SDC_PARTS)
+	INPUT_DB=$(ECO_FLOW_DIR)/final.odb SPEF_PREFIX=$(ECO_FLOW_DIR)/kgeo_ REPORT_FILE=$@ $(MEMORY_TIMING) \
+		> $(@D)/memory_timing.log 2>&1 || { rm -f $@; tail -n 20 $(@D)/memory_timing.log; exit 1; }
+
+$(MEMCLK_FLOW_DIR)/reports/memory_timing.txt: $(MEMCLK_FINAL_VIEWS) scripts/memory_timing.tcl $(SDC_PARTS)
+	INPUT_DB=$(MEMCLK_FLOW_DIR)/final.odb SPEF_PREFIX=$(MEMCLK_FLOW_DIR)/kgeo_ REPORT_FILE=$@ $(MEMORY_TIMING) \
+		> $(@D)/memory_timing.log 2>&1 || { rm -f $@; tail -n 20 $(@D)/memory_timing.log; exit 1; }

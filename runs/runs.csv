@@ -30,3 +30,7 @@ eco_03b_split_finish,eco_finish,0.100,0.000,0.139,,0,619191,eco_03_split_for_are
 signoff_03_eco_whole,signoff,0.380,0.000,0.133,,0,598792,signoff_03_eco_whole
 signoff_04_release_frozen,release,0.759,0.000,0.124,,0,576301,signoff_04_release
 signoff_04_release_eco,release,0.380,0.000,0.133,,0,598792,signoff_04_release
+memclk_01a_gate_behind_buffer,memclk_gate,0.100,0.000,0.022,,0,,memclk_01_gates_on_leaf_buffers
+memclk_01b_gate_in_buffer_place,memclk_gate,0.100,0.000,0.083,,0,,memclk_01_gates_on_leaf_buffers
+memclk_01c_finish,memclk_finish,0.100,0.000,0.123,,0,,memclk_01_gates_on_leaf_buffers
+memclk_01d_signoff,signoff,0.378,0.000,0.127,,0,599370,memclk_01_gates_on_leaf_buffers

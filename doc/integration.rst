@@ -86,18 +86,22 @@ block's own share, measured by sign-off from the strap ends, is given below,
 so the processor's grid has 2.70 points (48.6 mV) from its supply to the
 strap ends of each copy.
 
-==================================  ================  ================
-figure                              frozen design     ECO
-==================================  ================  ================
-power on the sustained workload     81.6 mW           82.8 mW
-drop in the block, worst rail       5.4 mV (0.30%)    5.4 mV (0.30%)
-left to the processor's grid        48.6 mV (2.70%)   48.6 mV (2.70%)
-==================================  ================  ================
+==================================  ================  ================  ================
+figure                              frozen design     ECO               release 1.1
+==================================  ================  ================  ================
+power on the sustained workload     81.6 mW           82.8 mW           69.9 mW
+of which the memories' Liberty      13.7 mW           13.7 mW           0.8 mW
+drop in the block, worst rail       5.4 mV (0.30%)    5.4 mV (0.30%)    4.4 mV (0.25%)
+left to the processor's grid        48.6 mV (2.70%)   48.6 mV (2.70%)   49.6 mV (2.75%)
+==================================  ================  ================  ================
 
-Both drop figures are estimates. The drop analysis takes each of the eight
-memories as 6 mW, as the block's targets state, because the memories have
-typical-only views. Of the frozen design's 81.6 mW, 61.7 mW is the
-memories' share. The four copies draw about 330 mW together.
+All the drop and power figures are estimates. The power and drop analyses
+add 6 mW for each of the eight memories, as the block's targets state,
+because the memories have typical-only views, so 48 mW of every power
+figure is that allowance and does not follow the memories' activity. The
+rest comes from Liberty, and glitch power is not counted, since the activity
+comes from a simulation without cell delays. The four copies draw about
+330 mW together in release 1.0 and about 280 mW in release 1.1.
 
 Clocks and resets
 -----------------
@@ -167,8 +171,10 @@ clock          layout  ss         tt         ff
 =============  ======  =========  =========  =========
 ``clk_core``   frozen  3.66 ns    2.05 ns    1.40 ns
 ``clk_core``   ECO     3.81 ns    2.14 ns    1.45 ns
+``clk_core``   1.1     3.81 ns    2.14 ns    1.45 ns
 ``clk_reg``    frozen  2.14 ns    1.19 ns    0.80 ns
 ``clk_reg``    ECO     2.21 ns    1.23 ns    0.82 ns
+``clk_reg``    1.1     2.24 ns    1.24 ns    0.83 ns
 =============  ======  =========  =========  =========
 
 Requirements on the neighbours
@@ -212,6 +218,26 @@ its pin, bypassing the reset synchronizers, so the tester controls the resets
 directly. Each chain ends on a flop with an asynchronous reset that is never
 a synchronizer's first stage, so ``scan_out`` is known as soon as a reset acts
 and never comes from a metastable node.
+
+The memories are no scan elements, and what a scan test does to the tables
+depends on the release. In release 1.0 each memory is clocked on every edge
+of shift and capture with whatever the chains leave in its request
+register, so a scan test writes the tables at random, and software must
+load them again afterwards. In release 1.1 each memory's clock gate stays
+shut while ``scan_mode`` is high, and the tables keep their contents
+through the test, provided that the tester enters and leaves scan mode in
+this order:
+
+#. Enter with ``clk_core`` stopped, or with ``rst_core_n`` held low for two
+   ``clk_core`` edges, before ``scan_mode`` rises.
+#. To leave, set ``scan_en`` low with ``scan_mode`` still high, then
+   ``rst_core_n`` low.
+#. Give at least one rising edge of ``clk_core`` and one of ``clk_reg``.
+#. Set ``scan_mode`` low with ``rst_core_n`` still low, and release the
+   reset as usual, at least 160 ns later.
+
+Out of this order, a release 1.1 copy can write up to two words a memory as
+it leaves scan mode.
 
 Metal fill and density
 ----------------------
@@ -259,14 +285,52 @@ sign-off                       SIGNOFF PASS              SIGNOFF PASS
 
 Power and drop of both layouts are given in the section Power.
 
-``make handoff`` writes the views of both layouts, the frozen ones to
-``build/handoff/frozen`` and the ECO's to ``build/handoff/eco``. A processor
+``make handoff`` writes the views of every layout, the frozen ones to
+``build/handoff/frozen``, the ECO's to ``build/handoff/eco`` and those of
+release 1.1 to ``build/handoff/memclk``. A processor
 on the installed kit takes the frozen views. A processor on the updated kit
 takes the ECO views for all four copies, since the frozen netlist contains
 withdrawn cells. The ECO's models and SPEF were written with the updated
 kit's Liberty and extraction rules, so the top level times an ECO copy with
 the updated kit's three corners. The views of one layout belong together,
 because the SDC files name instances of their own layout's netlist.
+
+Release 1.1
+-----------
+
+Release 1.1 stops each memory's clock in the cycles in which it is not
+accessed, for about 13 mW less on the sustained workload. It is a functional
+ECO on the ECO's routed layout on the updated kit, and is otherwise the
+same block: outline, pins and their order, memories, clock trees up to the
+memories, registers, scan chains and the power grid are those of the ECO.
+
+Each memory's ``clk0`` now comes from its own clock gate
+(``sky130_fd_sc_hd__sdlclkp_1``), which takes the place of the leaf buffer
+that drove the pin in release 1.0. A NOR of the request register's chip
+select and ``scan_mode`` opens it for exactly the edge at which the memory
+samples a read or a write, and its test input is tied low. The memories'
+clocks arrive 0.10 to 0.18 ns later at ss and 0.04 to 0.06 ns later at ff
+than in the ECO, and the block's clock insertion and port timing are
+unchanged within 24 ps.
+
+=============================  ========================  ========================
+figure                         ECO                       release 1.1
+=============================  ========================  ========================
+setup slack, ss                +0.380 ns                 +0.378 ns
+hold slack, worst corner       +0.133 ns                 +0.127 ns
+power on the workload          82.8 mW                   69.9 mW
+drop in the block              5.4 mV (0.30%)            4.4 mV (0.25%)
+scan test                      writes the tables         keeps the tables, in the
+                                                         order of the section Test
+sign-off                       SIGNOFF PASS              SIGNOFF PASS
+=============================  ========================  ========================
+
+A processor on the updated kit takes the release 1.1 views,
+``build/handoff/memclk``, for all four copies. The ECO's views stay valid
+and differ only in the memory clocks, the power and the scan behaviour.
+Release 1.1 is built on the updated kit alone, so a processor on the
+installed kit still takes the frozen views. The 1.1 models and SPEF were
+written with the updated kit's Liberty and rules, as the ECO's were.
 
 Estimates
 ---------
@@ -322,6 +386,7 @@ The top level must take these points into account when it reads the views:
   routed netlist and its SPEF at every link, register and scan port, within
   10 ps. In the release build the largest differences were 6.5 ps at ss and
   2.1 ps at ff for the frozen views, and 6.9 ps and 2.0 ps for the ECO's. The
+  The release 1.1 views were within 6.9 ps at ss and 2.0 ps at ff. The
   reset arcs, the crossings between the two clocks inside the block, slews
   other than 0 ns and loads other than 10 fF are not compared.
 * Flat timing of ``kgeo.v`` needs the kit's typical views of the three

@@ -178,7 +178,8 @@ The other testbenches serve the project's own checks. ``tb/xstate_tb.sv``
 runs the four-state reset check (``make check-xstate``) and
 ``tb/scan_shift_tb.sv`` shifts every chain (``make check-scan``).
 ``tb/unit`` holds the unit testbenches written with the RTL, which neither
-CI nor sign-off runs.
+CI nor sign-off runs, except ``tb/unit/memclk_tb.sv`` of release 1.1
+(Release 1.1).
 
 Mutants
 -------
@@ -248,3 +249,95 @@ output, and mutant 3 changed only the cycle of ``reg_ack``.
        idle state before it waits, so every read starts with the count at 0
        and ``win_ack`` comes in the same cycle.
      - survives, listed
+
+Release 1.1
+-----------
+
+The locked testbench and model are unchanged, and the release 1.1 RTL runs
+them as ``design_memclk.json`` lists them. Sign-off of release 1.1 ran the
+ten runs on the 1.1 RTL (bench, 14 of 14) and on its synthesized and routed
+netlists from three random starts and from all ones (gatesim, 20 of 20). The
+testbench holds ``scan_mode`` low, so it sees the memory clock gates only as
+enables. The mutant draw on the 1.1 RTL caught 29 of 30 and 17 of 20, and
+the four survivors are the four above, at the same lines of the patched
+copy, one line lower in ``kgeo_line_of_sight`` and ``kgeo_attitude_store``.
+One drawn mutant inverts ``csb_q`` in a gate's enable, and the ``reset_reg``
+run catches it.
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+``tb/unit/memclk_tb.sv`` tests the gated memory path: the three 1.1
+wrappers and the core reset synchronizer, with the kit's memory and cell
+models, on one ``clk_core`` at 80 MHz. It was written from the
+specification by someone other than the RTL's author. The bench keeps a
+model of every memory's contents, checks every read three cycles after its
+request, and counts the edges at each macro's ``clk0`` in every cycle,
+against one edge for a cycle in which the macro samples an active chip
+select and none otherwise. ``make memclk-bench`` runs it in the team's
+simulator in four states in about a second, and CI and ``make signoff`` run
+it.
+
+======================================  =================  ==============
+scenario                                reads checked      writes
+======================================  =================  ==============
+first cycle after reset                 3                  3
+table fill, every word back to back     0                  1,792
+back-to-back reads                      192                0
+write then read in the next cycle       144                144
+write, 1 to 8 idle cycles, read         72                 72
+table loads during reads                5,236              3,386
+reset in traffic                        126                96
+first cycle after reset in traffic      241                199
+scan shift and capture, ordered exit    1,792              0
+scan exit with an active write left     1,792              0
+traffic after scan                      467                383
+======================================  =================  ==============
+
+Scan shift is emulated by forcing the request registers and both reset
+synchronizer stages to random values, active chip select and write enable
+among them, with clock pulses at 20 MHz, and capture by releasing them with
+random requests at the inputs. The bench then leaves scan mode in the
+specification's order (Memory clock gates, Leaving scan mode) and reads
+every word back. It also checks that idle cycles hold the last word read.
+
+Three design faults show that the bench catches what it is meant to. Each
+is a patch on the 1.1 RTL copy in ``tests/faults``, and
+``signoff/kgeo_memclk.toml`` plants each as a ``[[fault]]`` whose command is
+``make memclk-bench``:
+
+==============================  ========================================================
+fault                           first failure
+==============================  ========================================================
+enable stuck at 0               ``first cycle after reset: kgeo_sram_32x512 clk0 gave 0
+                                edges in cycle 22, expected 1``
+enable one cycle late           the same, then the read of that word returns unknown
+gate open in scan mode          ``scan shift and capture: kgeo_sram_32x512 clk0 gave 1
+                                edges in cycle 5524, expected 0``
+==============================  ========================================================
+
+With the edge checks taken out in a scratch copy, the open gate was still
+caught by the read-back alone (38 corrupted words). A scratch copy that let
+``scan_mode`` fall before the reset also failed. Neither copy is kept.
+
+The memory-driver check learns the gates with ``--gated-clock``: each
+``clk0`` must come from a Liberty clock gate on ``clk_core`` whose test input
+is tied low and whose enable is a two-input NOR of the flop that drives
+``csb0`` and of ``scan_mode``. Three bad netlists in ``tests/cases`` fail it
+(an ungated or wrongly clocked memory, a test input on ``scan_en`` or tied
+high, and enables of the wrong function or from the wrong flop).
+
+These are not covered, and stand as listed weaknesses:
+
+* The wrappers have no ``scan_en``, so the first step of the exit order is
+  not exercised, and the scan chains themselves are emulated by force, not
+  simulated.
+* The bench runs the RTL with zero-delay request registers and one seed.
+  It does not run on a netlist, in Verilator, or from a random start.
+* The entry into scan mode (stopped clock or held reset) and the
+  ``clk_reg`` step of the exit order are not simulated.
+* A ``web_q`` that is not cleared in reset is not detected. It cannot be
+  seen at the ports, because ``csb_q`` is cleared.
+* The macro is left selected with its clock stopped after every access. The
+  kit's model keeps its data then, but no transistor-level run of the macro
+  was made (design review, row 33).

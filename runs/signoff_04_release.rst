@@ -132,3 +132,32 @@ clock-pin slew of at most 86 ps at tt.
 Memory timing, memory power, the block's power and the drop rest on the
 memories' typical-only views and on 6 mW for each memory, so they are
 estimates in both configurations. Metal fill and density were not run.
+
+Corrections
+-----------
+
+These were read from the same release runs' logs afterwards, and change no
+figure.
+
+The rtl check passed in both configurations, but it is not a full proof.
+It proves all but 904 (frozen design) and 914 (ECO) of its 25,131 compare
+points, and those rest on 64 random runs of 20,000 cycles instead. Its note,
+as printed for the frozen design::
+
+   note: not a full proof: 904 of 25131 compare points rest on 20000 random cycles (u_attitude.check_copy, u_attitude.check_row_odd[0], u_attitude.u_interpolate.first_product[10] and 901 more)
+
+and for the ECO::
+
+   note: not a full proof: 914 of 25131 compare points rest on 20000 random cycles (u_attitude.check_copy, u_attitude.check_read_even, u_attitude.u_compose.accumulator[32] and 911 more)
+
+Both equivalence checks, equiv and rtl, compare with ``scan_en`` low and
+leave the eight scan outputs out (``note: compared only with scan_en = 0``,
+``note: outputs not compared: scan_out[0] ...``). The scan paths are
+exercised only by the project's own scan shift check.
+
+Of the power figures, 48 mW in each is the 6 mW per memory that the
+specification's power target adds to every macro whatever its activity. The
+rest is 33.6 mW (frozen design) and 34.8 mW (ECO) from Liberty, of which the
+memories' own views give 13.7 mW. Glitch power is not counted, since the
+activity comes from a run without cell delays (``note: activity comes from a
+run without cell delays, so glitch power is left out``).

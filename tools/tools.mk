@@ -67,6 +67,7 @@ $(SYNTH_DIR)/lanes_%/kgeo.v: tools/synth.tcl design.json $(DESIGN_FILES) $(SDC_F
 # test mode are held at 0. Where the reference has values that the RTL leaves
 # open (unique case, X), the netlist may take any of them.
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_RTL_FILES ?= $(DESIGN_FILES)
 EQUIV_WALL_S ?= 3600
 EQUIV_DIR = $(realpath $(BUILD_DIR))/synth/equiv
 comma := ,
@@ -79,7 +80,7 @@ equiv: $(EQUIV_NETLIST)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	$(SYNTH_TOOL) ref --top kgeo -G LANES=$(LANES) --lib $(SLOW_LIB) $(foreach lib,$(SRAM_LIBS),--lib $(lib)) \
-	    --remove-port scan_out --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(DESIGN_FILES) \
+	    --remove-port scan_out --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(EQUIV_RTL_FILES) \
 	    > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	python3 tools/drop_ports.py kgeo scan_out < $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/netlist.v
 	if [ -d $(SYNTH_DIR)/stages ]; then cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages; else mkdir $(EQUIV_DIR)/in/stages; fi
@@ -104,6 +105,25 @@ equiv-selftest: $(EQUIV_NETLIST)
 	    echo "equiv-selftest: the changed netlist was proved equal"; exit 1; fi
 	grep -q 'NOT-EQUIVALENT (exit 1)' $(EQUIV_DIR)/eqcheck.out
 	@echo "equiv-selftest: the changed netlist fails as it should"
+
+# Equivalence of the release 1.1 layout with the 1.1 RTL
+# The reference is read from the patched RTL copy, and the rest is the
+# equivalence check above, in a folder of its own.
+.PHONY: equiv-memclk
+equiv-memclk: $(BUILD_DIR)/memclk/flow/final.v $(BUILD_DIR)/memclk/rtl/kgeo.sv
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD_DIR)/memclk/flow/final.v \
+	    EQUIV_RTL_FILES="$(shell python3 -c 'import json; print(" ".join(json.load(open("design_memclk.json"))["files"]))')" \
+	    EQUIV_DIR="$$(cd $(BUILD_DIR) && pwd -P)/memclk/equiv"
+
+# The ungated layout of the ECO must not be proved equal to the 1.1 RTL.
+.PHONY: equiv-memclk-selftest
+equiv-memclk-selftest: $(BUILD_DIR)/eco/flow/final.v $(BUILD_DIR)/memclk/rtl/kgeo.sv
+	if $(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD_DIR)/eco/flow/final.v \
+	    EQUIV_RTL_FILES="$(shell python3 -c 'import json; print(" ".join(json.load(open("design_memclk.json"))["files"]))')" \
+	    EQUIV_DIR="$$(cd $(BUILD_DIR) && pwd -P)/memclk/equiv_selftest"; then \
+	    echo "equiv-memclk-selftest: the ungated layout was proved equal to the 1.1 RTL"; exit 1; fi
+	grep -q 'NOT-EQUIVALENT' $(BUILD_DIR)/memclk/equiv_selftest/eqcheck.out
+	@echo "equiv-memclk-selftest: the ungated layout fails as it should"
 
 # Equivalence of the ECO's netlist with the frozen one
 # Both are layout netlists with the same scan chains, so every port stays and

@@ -163,7 +163,7 @@ check-scan-memclk: $(MEMCLK_FLOW_DIR)/final.v $(REPORT_DIR)/scan_chains.rpt
 
 MEMCLK_CHECK_STEPS := memclk-bench check-withdrawn-memclk check-floorplan-memclk clock-report-memclk \
 	check-xstate-memclk check-scan-memclk check-macro-drivers-memclk check-macro-drivers-memclk-selftest \
-	memory-timing
+	memory-timing equiv-memclk equiv-memclk-selftest
 
 signoff-memclk-checks: memclk
 	@failed=0; \

@@ -31,3 +31,19 @@ kgeo_eco,setup_slack_ns,0.379817
 kgeo_eco,synth_cells,43395
 kgeo_eco,timed_endpoints,34916
 kgeo_eco,wire_length_um,2.62781e+06
+kgeo_memclk,bench_cycles_per_event,20
+kgeo_memclk,bench_latency_cycles,100
+kgeo_memclk,bench_position_error_m,92.5
+kgeo_memclk,cell_area_um2,599370
+kgeo_memclk,core_area_um2,3.06281e+06
+kgeo_memclk,die_area_um2,3.14215e+06
+kgeo_memclk,excepted_endpoints,338
+kgeo_memclk,exceptions,11
+kgeo_memclk,hold_slack_ns,0.126552
+kgeo_memclk,max_delays_ns,12.5
+kgeo_memclk,period_ns,12.5
+kgeo_memclk,power_mw,69.862
+kgeo_memclk,setup_slack_ns,0.378138
+kgeo_memclk,synth_cells,43419
+kgeo_memclk,timed_endpoints,34422
+kgeo_memclk,wire_length_um,2.63181e+06

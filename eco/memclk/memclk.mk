@@ -66,7 +66,8 @@ define run_memclk_stage
 endef
 
 .PHONY: memclk memclk-gate memclk-repair memclk-finish memclk-gds
-memclk: memclk-gds $(MEMCLK_DIR)/start/eco.odb $(MEMCLK_DIR)/synth/kgeo.v $(MEMCLK_FLOW_DIR)/memclk_except.toml
+memclk: memclk-gds $(MEMCLK_DIR)/start/eco.odb $(MEMCLK_DIR)/synth/kgeo.v $(MEMCLK_FLOW_DIR)/memclk_except.toml \
+	$(MEMCLK_RTL_FILES)
 memclk-gate: $(MEMCLK_FLOW_DIR)/eco_1_swap.odb
 memclk-repair: $(MEMCLK_FLOW_DIR)/eco_2_repair.odb
 memclk-finish: $(MEMCLK_FLOW_DIR)/final.def

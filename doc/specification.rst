@@ -884,11 +884,14 @@ edge, while a memory is selected, could cut that memory's clock pulse short.
 Timing
 ~~~~~~
 
-The gate adds its insertion delay to each memory's clock, so the memories
-are clocked later than the registers around them. Setup into the read data
-registers loses that delay, and hold at the memories' inputs gains it, which
-the ECO's hold repair covers with delay on those inputs. The enable path
-from ``csb_q`` to the gate has most of a cycle.
+Each memory's pin hangs alone on a leaf buffer of the tree, and the gate
+takes that buffer's place on the same input net. The memories are then
+clocked 0.10 to 0.18 ns later at ss than in release 1.0, the gate's delay
+less the buffer's, instead of the gate's whole delay of about 0.3 ns.
+Setup into the read data registers loses that time, and hold at the
+memories' inputs needs as much more, but the inputs keep 0.12 ns of hold
+slack at ff with no repair. The enable path from ``csb_q`` to the gate has most of a
+cycle.
 
 Expected power
 ~~~~~~~~~~~~~~

@@ -34,3 +34,4 @@ memclk_01a_gate_behind_buffer,memclk_gate,0.100,0.000,0.022,,0,,memclk_01_gates_
 memclk_01b_gate_in_buffer_place,memclk_gate,0.100,0.000,0.083,,0,,memclk_01_gates_on_leaf_buffers
 memclk_01c_finish,memclk_finish,0.100,0.000,0.123,,0,,memclk_01_gates_on_leaf_buffers
 memclk_01d_signoff,signoff,0.378,0.000,0.127,,0,599370,memclk_01_gates_on_leaf_buffers
+signoff_05_release_memclk,release,0.378,0.000,0.127,,0,599370,signoff_05_release_1_1

@@ -311,10 +311,88 @@ plan, made the same way as the first review.
      - The kit's model keeps the macro selected while its clock is stopped
        after an access. Nothing in the macro's views says what a long stop in
        that state does.
-     - open
-     - None made. Letting one more edge through after each access would
-       deselect the macro as in release 1.0, for about 0.7 mW less saving.
-     - not run, no transistor-level model of the macro was simulated
+     - closed in 1.2
+     - Release 1.2 passes one more edge after each run of accesses and every
+       edge of a core reset, so the macro samples an inactive select before
+       its clock stops (Memory deselect).
+     - deselect unit testbench (sampled select at every stopped cycle, five
+       seeds), faults ``memory_deselect_no_added_edge`` and
+       ``memory_deselect_no_reset_term``
+
+Findings of the release 1.2 review
+----------------------------------
+
+Rows 34 to 38 come from the review of the memory deselect change, made the
+same way as the first review before the change was started. The review also
+found these sound: no read or write on the added edge, the read data taken
+only three cycles after chip select in every unit, the enable paths' slack at
+ss, the scan exit with the request registers cleared from the pin, a reset
+during an access, and counting the power by runs of accesses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 32 8 30 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 34
+     - An isolated knot read. The added edge samples an inactive select, and
+       the kit's model then drives its read data unknown, so the 1.1 unit
+       testbench counts an edge where it expects none and an unknown where it
+       expects the held word.
+     - minor
+     - The edge count and the read data check change with the
+       specification, the word checked where the unit takes it. The 1.1
+       testbench stays as it is for release 1.1.
+     - deselect unit testbench (edge balance per memory, read data unknown in
+       the cycle after)
+   * - 35
+     - A knot read is sampled at an edge, and the tester stops ``clk_core``
+       low just after it, as the 1.1 entry order allows, then raises
+       ``scan_mode``. The added edge never comes, and the macro stays
+       selected through the whole test.
+     - serious
+     - The entry order holds ``rst_core_n`` low for three ``clk_core`` edges
+       before the clock stops and ``scan_mode`` rises.
+     - deselect unit testbench, case scan entry after an access; top-level
+       scan run on the routed 1.2 netlist
+   * - 36
+     - With the gates held open for the whole core reset, ``scan_mode``
+       falling at exit while the reset is held raises all eight enables at
+       once, and a change just before an edge gives a runt pulse on the
+       memories (row 29). A copy held in reset also draws the memories' full
+       clock power.
+     - serious
+     - ``scan_mode`` changes only while ``clk_core`` is stopped low, the
+       reset term comes from the edge-aligned reset, and the power in reset
+       is stated in the specification and the integration notes.
+     - exit order in the deselect unit testbench and the top-level scan run;
+       not simulated with a badly timed change, which zero-delay simulation
+       cannot show
+   * - 37
+     - Registers start unknown in simulation, and the kit's gate and memory
+       models turn the unknown enable into an edge that samples the inactive
+       select, just as the reset term would. A bench that starts unknown
+       cannot see a missing reset term.
+     - serious
+     - The unit testbench starts from known power-up values that leave a
+       macro unclocked, flags an unknown on every memory clock, and checks
+       the sampled select during and after the power-up reset.
+     - fault ``memory_deselect_no_reset_term`` fails the testbench
+   * - 38
+     - The seven ``clk_core`` chains hold 1,158 and 1,159 registers, and the
+       floorplan check allows one register of difference. Two new registers
+       near the same memories going into a chain of 1,159 give 1,161 against
+       1,158.
+     - minor
+     - The shares are fixed first (four chains of 1,160 and three of 1,159),
+       then each register goes to the nearest link within them, never at a
+       chain's end.
+     - floorplan check on the 1.2 layout (chain balance), scan shift check
+       with the new chain lengths
 
 Checked and found sound
 -----------------------

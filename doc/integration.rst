@@ -201,43 +201,58 @@ Test
 
 Every register of a copy is on one of its eight scan chains. The chains are
 stitched by location in the layout, and the ECO keeps the frozen chains.
+Release 1.2 adds one register beside each memory and stitches each into a
+``clk_core`` chain, between two registers of it.
 
-=====  ==========  ================================
-chain  clock       flops
-=====  ==========  ================================
-0      clk_reg     86
-1-7    clk_core    1,158 or 1,159 each, 8,109 in all
-=====  ==========  ================================
+=====  ==========  ========================================  ========================================
+chain  clock       flops, releases 1.0 and 1.1               flops, release 1.2
+=====  ==========  ========================================  ========================================
+0      clk_reg     86                                        86
+1-7    clk_core    1,158 or 1,159 each, 8,109 in all          1,159 or 1,160 each, 8,117 in all
+=====  ==========  ========================================  ========================================
 
 In functional operation the top level holds ``scan_en`` and ``scan_mode``
 low. In the shift mode both clocks run at 20 MHz with ``scan_en`` and
 ``scan_mode`` high, and both reset pins are held high, because an asserted
 reset would clear the chains. A full load of the longest chain takes 1,159
-shift cycles (58 us). In scan mode every internal reset comes straight from
-its pin, bypassing the reset synchronizers, so the tester controls the resets
-directly. Each chain ends on a flop with an asynchronous reset that is never
-a synchronizer's first stage, so ``scan_out`` is known as soon as a reset acts
-and never comes from a metastable node.
+shift cycles in releases 1.0 and 1.1 and 1,160 in release 1.2 (58 us). In
+scan mode every internal reset comes straight from its pin, bypassing the
+reset synchronizers, so the tester controls the resets directly. Each chain
+ends on a flop with an asynchronous reset that is never a synchronizer's
+first stage, so ``scan_out`` is known as soon as a reset acts and never comes
+from a metastable node.
 
 The memories are no scan elements, and what a scan test does to the tables
 depends on the release. In release 1.0 each memory is clocked on every edge
 of shift and capture with whatever the chains leave in its request
 register, so a scan test writes the tables at random, and software must
-load them again afterwards. In release 1.1 each memory's clock gate stays
-shut while ``scan_mode`` is high, and the tables keep their contents
-through the test, provided that the tester enters and leaves scan mode in
-this order:
+load them again afterwards. In releases 1.1 and 1.2 each memory's clock
+gate stays shut while ``scan_mode`` is high, and the tables keep their
+contents through the test, provided that the tester enters and leaves scan
+mode in the order of its release.
 
-#. Enter with ``clk_core`` stopped, or with ``rst_core_n`` held low for two
-   ``clk_core`` edges, before ``scan_mode`` rises.
+Release 1.2 also leaves every memory deselected whenever its clock is
+stopped, which needs the clock stopped for every change of ``scan_mode``.
+Its order is:
+
+#. To enter, hold ``rst_core_n`` low for at least three ``clk_core``
+   edges, stop ``clk_core`` low, and then raise ``scan_mode``.
 #. To leave, set ``scan_en`` low with ``scan_mode`` still high, then
    ``rst_core_n`` low.
 #. Give at least one rising edge of ``clk_core`` and one of ``clk_reg``.
-#. Set ``scan_mode`` low with ``rst_core_n`` still low, and release the
-   reset as usual, at least 160 ns later.
+#. Stop ``clk_core`` low and set ``scan_mode`` low, with ``rst_core_n``
+   still low.
+#. Start ``clk_core`` again and release the reset as usual, at least
+   160 ns after ``scan_mode`` falls.
 
-Out of this order, a release 1.1 copy can write up to two words a memory as
-it leaves scan mode.
+The release 1.1 order enters with ``clk_core`` stopped, or with
+``rst_core_n`` held low for two ``clk_core`` edges, and leaves as above but
+with ``scan_mode`` falling while the clock runs. The release 1.2 order also
+serves release 1.1. Out of its order, a release 1.1 or 1.2 copy can write up
+to two words a memory as it leaves scan mode, a 1.2 copy can leave a memory
+selected through the test if its clock stops right after an access, and a
+``scan_mode`` change while ``clk_core`` runs can cut a memory's clock pulse
+short.
 
 Metal fill and density
 ----------------------

@@ -516,7 +516,8 @@ Clocks and test
 register port (25 MHz, asynchronous). Clock gating is by unit and by pipeline
 stage through ``kgeo_clock_gate`` (``sky130_fd_sc_hd__sdlclkp``), whose test
 enable is ``scan_en``. Release 1.1 adds one gate on each memory's clock,
-whose test input is tied low (Memory clock gates). Every register is a scan
+whose test input is tied low (Memory clock gates), and release 1.2 widens
+its enable (Memory deselect). Every register is a scan
 register after layout: eight chains, chain 0 on ``clk_reg`` and chains 1 to
 7 shared evenly on ``clk_core``. No chain ends on a synchronizer's first stage. In the RTL the
 scan outputs are tied low and the chains are stitched by the layout scripts.
@@ -918,6 +919,188 @@ The memories' share so falls by about 12.8 mW. The eight gates clock on
 every cycle and add about 0.03 mW. The block's figure should then drop from
 82.8 mW to about 70 mW, of which 48 mW is the 6 mW per memory that the
 specification's power target adds to each macro whatever its activity.
+These figures rest on the memories' typical-only views and are estimates.
+
+Memory deselect (release 1.2)
+-----------------------------
+
+Release 1.2 leaves every memory deselected whenever its clock is stopped.
+In release 1.1 a memory's gate passes exactly the edge that samples an
+active chip select, so the macro stops with that select latched and stays
+selected, with its clock low, until its next access, and a macro is never
+clocked between power-up and its first access. The macro's views do not
+cover either state. Release 1.2 is made as a functional ECO on the routed
+layout of release 1.1 and changes nothing else in the block's function.
+
+Requirement
+~~~~~~~~~~~
+
+Whenever a memory's ``clk0`` is stopped, the chip select that the macro
+sampled at its last clock edge is inactive. This holds after every access
+and every run of back-to-back accesses, while ``rst_core_n`` is asserted
+(from its third ``clk_core`` edge on) and after it, so from power-up on once
+the core reset has been applied, at the entry into scan mode and after the
+exit from it, each given in the order below. Port 1 of every macro is
+unchanged since release 1.0: its clock ``clk1`` is tied low and never
+moves, and its select is tied inactive.
+
+Gate and enable
+~~~~~~~~~~~~~~~
+
+Each wrapper gets one register, ``csb_last``, which takes ``csb_q`` at every
+``clk_core`` edge, so that it holds the chip select that the macro sampled
+at the edge before. Like the request registers it has no reset, and like
+every register it is a scan register. The gate's enable becomes
+
+   ``(~csb_q | ~csb_last | ~rst_sync_n) & ~scan_mode``
+
+with the test input still tied low. The three terms pass:
+
+- the edge of every access, as in release 1.1 (``~csb_q``);
+- the edge after the last access of a run (``~csb_last``), at which
+  ``csb_q`` is already inactive, so the macro samples an inactive select
+  and then stops;
+- every edge while the core reset is asserted (``~rst_sync_n``), so that
+  the macro samples the select that the reset clears.
+
+The reset term is the wrapper's edge-aligned reset, the last stage of the
+core reset synchronizer, which in functional mode changes only on
+``clk_core`` edges. The enable therefore changes only on clock edges, as in
+release 1.1, and a core reset never cuts an access short: an access
+registered at the edge at which the reset reaches the wrapper completes at
+the next edge, and the edge after it samples the cleared select. The
+asynchronously asserted reset is not used, since it can move the enable
+at any time and end an access's clock pulse early.
+
+The term holds the gates open for the whole reset. We chose that over a
+term limited to the cycles around the reset's release, because it needs no
+counter and makes the requirement hold from the third edge of any reset,
+the power-up reset included, whatever state the registers came up in. The
+cost is the memories' full clock power while a copy is held in reset,
+about 13.7 mW as in release 1.0 (Expected power of release 1.1).
+
+In the netlist the enable is one ``sky130_fd_sc_hd__a31oi_2``
+(``~((csb_q & csb_last & rst_sync_n) | scan_mode)``), which takes the place
+of the release 1.1 ``nor2_1``. The kit update withdrew ``a31oi_1``.
+
+The added edge
+~~~~~~~~~~~~~~
+
+On the edge after the last access of a run the macro samples an inactive
+chip select, so neither a read nor a write happens on it, and the word
+stored at the last address is left as it was. The macro's read data after
+that edge is not defined: the kit's model drives it unknown one nanosecond
+after every clock edge, selected or not. The read data register samples the
+word of the last read at the added edge itself, which is the same edge at
+which it sampled every read data word in release 1.0, with the same hold
+check from the macro's clock to its output. From the next edge on it holds
+an undefined word.
+
+Release 1.1 argued that a held word is never used. In release 1.2 no word
+is held, and the argument becomes that every unit takes a memory's read data
+only in the cycle fixed by its own access, three cycles after it presented
+chip select to the wrapper (Read data while the clock is stopped). That
+cycle ends at the added edge or, within a run, at the next access's edge,
+and no unit takes the read data in any later cycle.
+
+Entering and leaving scan mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``scan_mode`` high every enable is low, whatever the other terms hold,
+and the memories see no edge in shift or capture. ``scan_mode`` reaches the
+gates' latches without a register. With the reset term, a change of
+``scan_mode`` while the core reset is held moves all eight enables at once,
+and a change just before an edge could cut a memory's clock pulse short.
+So ``scan_mode`` changes only while ``clk_core`` is stopped low.
+
+Entry, in this order:
+
+#. ``rst_core_n`` low for at least three rising edges of ``clk_core``. An
+   access registered as the pin falls completes at the second edge, and the
+   third samples an inactive select in every memory.
+#. ``clk_core`` stopped low.
+#. ``scan_mode`` high, then ``scan_en`` and the shift as usual.
+
+Stopping ``clk_core`` without the reset, as release 1.1 allows, can stop it
+right after an access's edge and before the added edge, and the macro then
+stays selected through the whole test.
+
+Exit, in this order:
+
+#. ``scan_en`` low, with ``scan_mode`` still high.
+#. ``rst_core_n`` low.
+#. At least one rising edge of ``clk_core`` and one of ``clk_reg``. In scan
+   mode the request registers' synchronous clear takes ``rst_core_n``
+   straight from the pin, so this edge clears ``csb_q`` in every wrapper and
+   the edge-aligned stage of the core reset synchronizer.
+#. ``clk_core`` stopped low, then ``scan_mode`` low with ``rst_core_n``
+   still low. Every enable rises here through the reset term, while the
+   clock is stopped.
+#. ``clk_core`` running again, and the reset released as usual, at least
+   160 ns after ``scan_mode`` falls.
+
+After the last shift ``csb_last`` holds whatever the chain left in it, as
+do ``csb_q`` and the edge-aligned reset stage. Step 3 clears ``csb_q`` and
+the reset stage, so from the first edge after ``scan_mode`` falls the reset
+term holds every enable open and every macro samples an inactive select.
+``csb_last`` is then irrelevant to the enable, and it has taken the cleared
+``csb_q`` long before the reset is released, so the gates close on the edge
+at which the release reaches the wrappers, with every macro deselected.
+
+Timing
+~~~~~~
+
+``csb_last`` sits beside its memory's gate and takes the tree net ahead of
+the gate's own leaf buffer, so that it is clocked about one buffer earlier
+than the gate. The request registers' leaf nets can run several hundred
+microns, and the gate's leaf buffer (``clkbuf_1``) is too weak for a second
+sink, so neither has clock slew to spare for the new register. Both enable inputs have most of a cycle:
+``csb_q`` and ``csb_last`` come straight from flops, and ``rst_sync_n`` from
+the synchronizer's last stage through its bypass multiplexer and buffer
+tree. The memory clocks and the read paths are those of release 1.1.
+
+Chains
+~~~~~~
+
+The eight new registers join the ``clk_core`` chains. Chains 1 to 7 held
+1,158 or 1,159 registers (8,109 in all), and the chains must stay within
+one register of each other, so the 8,117 registers share out as four chains
+of 1,160 and three of 1,159: each chain of 1,158 takes one or two new
+registers and each chain of 1,159 at most one. Within that, each register
+goes into the chain whose nearest link adds the least wire, between two
+registers of it, so that no new register begins or ends a chain.
+
+Expected power
+~~~~~~~~~~~~~~
+
+Each run of back-to-back accesses adds one edge, so the added edges are
+counted by runs and not by accesses. A run begins and ends with one change
+of ``csb_q`` each, so the run rate is half the toggle rate of ``csb_q``,
+read here from the workload activity of the release 1.1 sign-off, before
+any run of release 1.2. Knot and height reads come out as runs of one (run
+rate equal to the access rate), and attitude accesses as runs of 3.8 words
+on average, mostly the four words of a lookup. The edge rate is the access
+rate plus the run rate. Energies, access rates and leakage are those of the
+release 1.1 table.
+
+===============  ===========  ========  =========  =========  =========
+memory           access rate  run rate  edge rate  1.1 (mW)   1.2 (mW)
+===============  ===========  ========  =========  =========  =========
+``u_att_even``   11.3%        2.99%     14.3%      0.27       0.33
+``u_att_odd``    11.3%        2.99%     14.3%      0.27       0.33
+``u_knot_ee``    3.27%        3.24%     6.51%      0.06       0.11
+``u_knot_eo``    2.92%        2.92%     5.84%      0.05       0.10
+``u_knot_oe``    2.92%        2.92%     5.84%      0.05       0.10
+``u_knot_oo``    2.92%        2.92%     5.84%      0.05       0.10
+``u_height_lo``  1.39%        1.39%     2.77%      0.03       0.05
+``u_height_hi``  1.69%        1.69%     3.38%      0.03       0.06
+total                                              0.8        1.2
+===============  ===========  ========  =========  =========  =========
+
+The memories' share rises by about 0.4 mW. The eight new registers clock
+on every cycle and add about 0.01 mW. The block's figure should then rise
+from 69.9 mW to about 70.3 mW in operation. A copy held in reset draws the
+memories' full clock power, about 13.7 mW, for as long as the reset lasts.
 These figures rest on the memories' typical-only views and are estimates.
 
 Module boundaries

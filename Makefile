@@ -99,6 +99,7 @@ include eco/kit.mk
 include eco/eco.mk
 include flow/handoff.mk
 include eco/memclk/memclk.mk
+include eco/deselect/deselect.mk
 
 # Reports and picture
 reports: $(REPORT_DIR)/place_summary.txt
@@ -195,7 +196,7 @@ ci-equiv: $(FLOW_DIR)/kgeo_placed.v
 
 CI_STEPS := ci-signoff ci-flow check-flow-selftest check-floorplan check-floorplan-selftest \
 	signoff-early ci-equiv checks checks-selftest eco-kit check-withdrawn-selftest memclk-bench \
-	check-macro-drivers-memclk-selftest
+	check-macro-drivers-memclk-selftest deselect-bench check-macro-drivers-deselect-selftest
 
 # Every step runs, and the last line counts them.
 ci:
@@ -212,16 +213,17 @@ clean-flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(STAMP_DIR) $(LOG_DIR) $(REPORT_DIR)
 
 # Whole sign-off
-# From a clean checkout: synthesis to GDS, the ECO onto the updated kit and
-# the memory clock ECO of release 1.1, the sign-off command on each layout,
-# and the project's own checks on each.
+# From a clean checkout: synthesis to GDS, the ECO onto the updated kit, the
+# memory clock ECO of release 1.1 and the memory deselect ECO of release
+# 1.2, the sign-off command on each layout, and the project's own checks on
+# each.
 # Every part runs, and the last line counts them.
 SIGNOFF_STEPS := signoff-run signoff-checks check-floorplan-routed clock-report signoff-eco-run signoff-eco-checks \
-	signoff-memclk-run signoff-memclk-checks
+	signoff-memclk-run signoff-memclk-checks signoff-deselect-run signoff-deselect-checks
 SIGNOFF_OUT := $(BUILD_DIR)/signoff/kgeo
 
 .PHONY: signoff signoff-run signoff-checks
-signoff: gds eco memclk
+signoff: gds eco memclk deselect
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 		echo "== $$step"; \

@@ -26,8 +26,9 @@ def read_liberty(path, cells):
         opened = re.match(r"(\w+)\s*\(([^)]*)\)\s*\{", line)
         if opened:
             kind = opened.group(1)
-            name = opened.group(2).split(",")[0].strip().strip('"')
-            group = {"kind": kind, "name": name, "attributes": {}}
+            names = [part.strip().strip('"') for part in opened.group(2).split(",")]
+            group = {"kind": kind, "name": names[0], "names": names, "attributes": {}}
+            name = names[0]
             if kind == "cell":
                 current_cell = {"pins": {}, "sequential": [], "attributes": group["attributes"]}
                 own_cells[name] = current_cell
@@ -566,7 +567,8 @@ def trace_pin(instance, pin, netlist, cells, drivers):
 # buffers alone. The gate runs on the core clock, its test input is tied
 # low, and its enable is the NOR of the flop behind csb0 and the scan mode
 # port, so the memory sees no edge in scan mode.
-def judge_gated_clock(memory, clock_result, select_result, netlist, cells, drivers, clock_port, scan_port):
+def judge_gated_clock(memory, clock_result, select_result, netlist, cells, drivers, clock_port, scan_port,
+                      deselect=None):
     where = f"{memory}/clk0"
     gate = clock_result.get("instance")
     roles = clock_gate_pins(cells[clock_result["master"]]) if clock_result["source"] == "logic" else None
@@ -593,6 +595,9 @@ def judge_gated_clock(memory, clock_result, select_result, netlist, cells, drive
     if enable is None:
         faults.append(f"{where} gate {gate}/{roles['enable']} is not connected")
         return faults
+    if deselect is not None:
+        return faults + judge_deselect_enable(where, f"{gate}/{roles['enable']}", enable, select_result, netlist,
+                                              cells, drivers, scan_port, deselect)
     if enable["source"] != "logic" or not is_nor2(cells[enable["master"]]) or inverters_of(enable) % 2:
         faults.append(f"{where} gate {gate}/{roles['enable']} is not a two-input NOR through buffers: "
                       f"{describe(enable)}")
@@ -620,6 +625,199 @@ def judge_gated_clock(memory, clock_result, select_result, netlist, cells, drive
     if not any(result["source"] == "port" and result["port"] == scan_port and inverters_of(result) % 2 == 0
                for result in inputs):
         faults.append(f"{where} enable {nor} does not take the {scan_port} port, {seen}")
+    return faults
+
+
+# Memory deselect
+# With --deselect the enable is one cell of function !((a & b & c) | d).
+# The scan mode port is d, the input that alone closes the gate. The other
+# three are the csb0 flop, a flop holding that flop's value of the edge
+# before, and the core reset's edge-aligned output from the bypass
+# multiplexer of its synchronizer. Pin names come from the Liberty function,
+# so another drive or kit can take the place of a31oi_2.
+def input_values(inputs):
+    for number in range(1 << len(inputs)):
+        yield {pin: bool(number >> position & 1) for position, pin in enumerate(inputs)}
+
+
+def single_function(cell, count):
+    inputs = pins_of(cell, "input")
+    outputs = pins_of(cell, "output")
+    if len(inputs) != count or len(outputs) != 1 or cell["sequential"]:
+        return None, None
+    return inputs, cell["pins"][outputs[0]]["attributes"].get("function")
+
+
+def and_or_invert_pins(cell):
+    inputs, function = single_function(cell, 4)
+    if not function:
+        return None
+    rows = [(values, evaluate(function, values)) for values in input_values(inputs)]
+    forcing = [pin for pin in inputs if not any(output for values, output in rows if values[pin])]
+    if len(forcing) != 1:
+        return None
+    terms = sorted(pin for pin in inputs if pin != forcing[0])
+    for values, output in rows:
+        if output == (all(values[pin] for pin in terms) or values[forcing[0]]):
+            return None
+    return terms, forcing[0]
+
+
+def multiplexer_pins(cell):
+    """select, input passed with select low, input passed with select high"""
+    inputs, function = single_function(cell, 3)
+    if not function:
+        return None
+    for select in inputs:
+        others = [pin for pin in inputs if pin != select]
+        for low, high in (others, others[::-1]):
+            if all(evaluate(function, values) == values[high if values[select] else low]
+                   for values in input_values(inputs)):
+                return select, low, high
+    return None
+
+
+def flop_data_pin(cell):
+    inputs = pins_of(cell, "input")
+    marked = [pin for pin in inputs if cell["pins"][pin]["attributes"].get("nextstate_type") == "data"]
+    if len(marked) == 1:
+        return marked[0]
+    flops = [group for group in cell["sequential"] if group["kind"] == "ff"]
+    if not flops:
+        return None
+    state = flops[0]["attributes"].get("next_state", "").replace(" ", "")
+    while state.startswith("(") and state.endswith(")"):
+        state = state[1:-1]
+    return state if state in inputs else None
+
+
+def output_inversions(cell, pin):
+    function = cell["pins"][pin]["attributes"].get("function", "").replace(" ", "")
+    while function.startswith("(") and function.endswith(")"):
+        function = function[1:-1]
+    for group in cell["sequential"]:
+        names = group.get("names", [])
+        if names and function == names[0]:
+            return 0
+        if names and function in (f"!{names[0]}", f"{names[0]}'") + tuple(names[1:2]):
+            return 1
+    return None
+
+
+def flop_inversions(result, cells):
+    inversions = output_inversions(cells[result["master"]], result["pin"])
+    return None if inversions is None else inversions + inverters_of(result)
+
+
+def same_flop(result, flop):
+    return result["source"] == "flop" and result["instance"] == flop["instance"] \
+        and result["pin"] == flop["pin"] and inverters_of(result) % 2 == 0
+
+
+def find_instance(netlist, name):
+    for candidate in (name, f"\\{name}"):
+        if candidate in netlist.instances:
+            return candidate
+    raise CheckError(f"{netlist.path} holds no reset source {name}")
+
+
+def judge_reset_source(source, netlist, cells, drivers, scan_port, reset_port):
+    master = netlist.instances[source][0]
+    pins = multiplexer_pins(cells[master]) if master in cells else None
+    if pins is None:
+        return [f"{source} ({master}) is not a two-input multiplexer"]
+    select, functional, bypass = pins
+    problems = []
+    results = {pin: trace_pin(source, pin, netlist, cells, drivers) for pin in pins}
+    for pin, result in results.items():
+        if result is None:
+            problems.append(f"{source}/{pin} is not connected")
+    if results[functional] is not None:
+        result = results[functional]
+        if result["source"] != "flop" or result["asynchronous"] or flop_inversions(result, cells) != 0:
+            problems.append(f"{source}/{functional} is not a flop without asynchronous controls through buffers: "
+                            f"{describe(result)}")
+    for pin, port in ((select, scan_port), (bypass, reset_port)):
+        result = results[pin]
+        if result is not None and (result["source"] != "port" or result["port"] != port
+                                   or inverters_of(result) % 2):
+            problems.append(f"{source}/{pin} is not the {port} port through buffers: {describe(result)}")
+    return problems
+
+
+def judge_deselect_enable(where, gate_pin, enable, select_result, netlist, cells, drivers, scan_port, deselect):
+    pins = and_or_invert_pins(cells[enable["master"]]) if enable["source"] == "logic" else None
+    if pins is None or inverters_of(enable) % 2:
+        return [f"{where} gate {gate_pin} is not an and-or-invert cell !((a & b & c) | d) through buffers: "
+                f"{describe(enable)}"]
+    terms, scan_pin = pins
+    cell = enable["instance"]
+
+    faults = []
+    results = {}
+    for pin in sorted(terms + [scan_pin]):
+        result = trace_pin(cell, pin, netlist, cells, drivers)
+        if result is None:
+            faults.append(f"{where} enable {cell}/{pin} is not connected")
+        else:
+            results[pin] = result
+    if len(results) != 4:
+        return faults
+
+    scan = results[scan_pin]
+    if scan["source"] != "port" or scan["port"] != scan_port or inverters_of(scan) % 2:
+        faults.append(f"{where} enable {cell}/{scan_pin} is not the {scan_port} port through buffers: "
+                      f"{describe(scan)}")
+
+    seen = "inputs " + ", ".join(f"{pin} from {describe(results[pin])}" for pin in terms)
+
+    # csb_q and csb_last
+    if select_result is None or select_result["source"] != "flop" or inverters_of(select_result) % 2:
+        faults.append(f"{where} enable {cell} has no csb0 flop to take, {seen}")
+    else:
+        flop = select_result["instance"]
+        selects = [pin for pin in terms if same_flop(results[pin], select_result)]
+        if not selects:
+            faults.append(f"{where} enable {cell} does not take flop {flop} of csb0, {seen}")
+        elif len(selects) > 1:
+            faults.append(f"{where} enable {cell} takes flop {flop} of csb0 on {len(selects)} inputs, {seen}")
+
+        lasts = []
+        notes = []
+        for pin in terms:
+            result = results[pin]
+            if result["source"] != "flop" or result["instance"] == flop:
+                continue
+            master = cells[result["master"]]
+            data_pin = flop_data_pin(master)
+            data = trace_pin(result["instance"], data_pin, netlist, cells, drivers) if data_pin else None
+            if result["asynchronous"]:
+                notes.append(f"flop {result['instance']} has asynchronous {' and '.join(result['asynchronous'])}")
+            elif flop_inversions(result, cells) != 0:
+                notes.append(f"flop {result['instance']} reaches {pin} inverted")
+            elif data is None:
+                notes.append(f"flop {result['instance']} has no connected data input")
+            elif not same_flop(data, select_result):
+                notes.append(f"flop {result['instance']} takes {describe(data)}")
+            else:
+                lasts.append(pin)
+        if len(lasts) != 1:
+            taken = f"takes {len(lasts)} flops" if lasts else "does not take a flop"
+            faults.append(f"{where} enable {cell} {taken} without asynchronous controls fed by flop {flop} of csb0, "
+                          + ", ".join([seen] + notes))
+
+    # Edge-aligned reset
+    source = deselect["source"]
+    resets = [pin for pin in terms if results[pin]["source"] == "logic" and results[pin]["instance"] == source
+              and inverters_of(results[pin]) % 2 == 0]
+    if not resets:
+        faults.append(f"{where} enable {cell} does not take reset source {source} through buffers, "
+                      f"{seen}")
+    elif len(resets) > 1:
+        faults.append(f"{where} enable {cell} takes reset source {source} on {len(resets)} inputs, "
+                      f"{seen}")
+    else:
+        faults += [f"{where} enable {cell} reset source {problem}" for problem in deselect["problems"]]
     return faults
 
 
@@ -651,7 +849,17 @@ def main():
     parser.add_argument("--gated-clock", action="store_true",
                         help="clk0 must come from a clock gate on --clock, enabled by csb0 and --scan-mode")
     parser.add_argument("--scan-mode", default="scan_mode", help="port that must close the memory clock gates")
+    parser.add_argument("--deselect", action="store_true",
+                        help="with --gated-clock, the enable also takes csb0 of the edge before and the core reset")
+    parser.add_argument("--reset-source",
+                        help="bypass multiplexer of the core reset synchronizer (default u_reset_core.u_bypass_sync)")
+    parser.add_argument("--reset-port", help="reset pin that the bypass multiplexer passes in scan mode "
+                        "(default rst_core_n)")
     args = parser.parse_args()
+    if args.deselect and not args.gated_clock:
+        parser.error("--deselect changes the clock gate's enable and needs --gated-clock")
+    if not args.deselect and (args.reset_source or args.reset_port):
+        parser.error("--reset-source and --reset-port need --deselect")
 
     try:
         cells = {}
@@ -677,6 +885,13 @@ def main():
             raise CheckError(f"{args.netlist} holds no instance of {', '.join(args.macros)}")
         if args.expect is not None and len(memories) != args.expect:
             raise CheckError(f"{args.netlist} holds {len(memories)} memories, not {args.expect}")
+
+        deselect = None
+        if args.deselect:
+            source = find_instance(netlist, args.reset_source or "u_reset_core.u_bypass_sync")
+            deselect = {"source": source,
+                        "problems": judge_reset_source(source, netlist, cells, drivers, args.scan_mode,
+                                                       args.reset_port or "rst_core_n")}
 
         faults = []
         for name in memories:
@@ -705,7 +920,7 @@ def main():
                         faults.append(f"{name}/{label} {problem}: {describe(result)}")
             if args.gated_clock and "clk0" in traced:
                 gate_faults = judge_gated_clock(name, traced["clk0"], traced.get("csb0"), netlist, cells, drivers,
-                                                args.clock, args.scan_mode)
+                                                args.clock, args.scan_mode, deselect)
                 source = "clock gate" if not gate_faults else traced["clk0"]["source"]
                 counts[source] = counts.get(source, 0) + 1
                 faults += gate_faults

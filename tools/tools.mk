@@ -125,6 +125,23 @@ equiv-memclk-selftest: $(BUILD_DIR)/eco/flow/final.v $(BUILD_DIR)/memclk/rtl/kge
 	grep -q 'NOT-EQUIVALENT' $(BUILD_DIR)/memclk/equiv_selftest/eqcheck.out
 	@echo "equiv-memclk-selftest: the ungated layout fails as it should"
 
+# Equivalence of the release 1.2 layout with the 1.2 RTL
+.PHONY: equiv-deselect
+equiv-deselect: $(BUILD_DIR)/deselect/flow/final.v $(BUILD_DIR)/deselect/rtl/kgeo.sv
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD_DIR)/deselect/flow/final.v \
+	    EQUIV_RTL_FILES="$(shell python3 -c 'import json; print(" ".join(json.load(open("design_deselect.json"))["files"]))')" \
+	    EQUIV_DIR="$$(cd $(BUILD_DIR) && pwd -P)/deselect/equiv"
+
+# The 1.1 layout must not be proved equal to the 1.2 RTL.
+.PHONY: equiv-deselect-selftest
+equiv-deselect-selftest: $(BUILD_DIR)/memclk/flow/final.v $(BUILD_DIR)/deselect/rtl/kgeo.sv
+	if $(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD_DIR)/memclk/flow/final.v \
+	    EQUIV_RTL_FILES="$(shell python3 -c 'import json; print(" ".join(json.load(open("design_deselect.json"))["files"]))')" \
+	    EQUIV_DIR="$$(cd $(BUILD_DIR) && pwd -P)/deselect/equiv_selftest"; then \
+	    echo "equiv-deselect-selftest: the 1.1 layout was proved equal to the 1.2 RTL"; exit 1; fi
+	grep -q 'NOT-EQUIVALENT' $(BUILD_DIR)/deselect/equiv_selftest/eqcheck.out
+	@echo "equiv-deselect-selftest: the 1.1 layout fails as it should"
+
 # Equivalence of the ECO's netlist with the frozen one
 # Both are layout netlists with the same scan chains, so every port stays and
 # registers are paired one to one. The kit's own Liberty holds the withdrawn

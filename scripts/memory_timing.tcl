@@ -43,8 +43,11 @@ proc worst_slack {direction pins delay scene} {
 }
 
 set report [open $::env(REPORT_FILE) w]
-puts $report [format "%-38s %7s %7s %7s  %7s %7s %7s %7s  %7s %7s %7s %7s" memory \
-    clk_ss clk_tt clk_ff in_s_ss in_s_ff in_h_ss in_h_ff out_s_ss out_s_ff out_h_ss out_h_ff]
+# The gate enable columns hold the setup and hold slack into the memory's
+# clock gate, where it has one.
+set columns "%-38s %7s %7s %7s  %7s %7s %7s %7s  %7s %7s %7s %7s  %7s %7s %7s %7s"
+puts $report [format $columns memory clk_ss clk_tt clk_ff in_s_ss in_s_ff in_h_ss in_h_ff \
+    out_s_ss out_s_ff out_h_ss out_h_ff en_s_ss en_s_ff en_h_ss en_h_ff]
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [[ord::get_db_block] getInsts]] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -59,7 +62,15 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     foreach {delay scene} {max slow max fast min slow min fast} {
         lappend row [worst_slack -from $outputs $delay $scene]
     }
-    puts $report [format "%-38s %7s %7s %7s  %7s %7s %7s %7s  %7s %7s %7s %7s" {*}$row]
+    set gate [[ord::get_db_block] findInst [regsub {u_macro$} $name u_macro_clock_gate.u_cell]]
+    foreach {delay scene} {max slow max fast min slow min fast} {
+        if {$gate eq "NULL"} {
+            lappend row -
+        } else {
+            lappend row [worst_slack -to [get_pins [$gate getName]/GATE] $delay $scene]
+        }
+    }
+    puts $report [format $columns {*}$row]
 }
 close $report
 puts [read [open $::env(REPORT_FILE)]]

@@ -18,6 +18,10 @@ close $file
 source [file join [file dirname [info script]] deselect_memories.tcl]
 lassign [add_memory_deselect $block sky130_fd_sc_hd__sdfxtp_1] added removed registers
 puts "memory deselect: [llength $added] cells added, [llength $removed] enables removed"
+foreach register $registers {
+    set clock_net [[$register findITerm CLK] getNet]
+    puts "[$register getName] clocked by [$clock_net getName] from [[net_driver $clock_net] getName]"
+}
 
 # Chains
 lassign [stitch_new_registers $block $registers [read_chain_report $::env(CHAIN_REPORT)]] chains rejoined

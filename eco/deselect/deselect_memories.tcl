@@ -77,6 +77,99 @@ proc nearest_net {nets location} {
     return $best
 }
 
+# Leaves of the free-running clock tree
+# A leaf net drives flop clock pins alone, and its drivers lead back to the
+# clock port through buffers and inverters only, so no clock gate stands in
+# between. Leaves that span more than max_extent microns (half perimeter)
+# are left out, since they have little clock slew to spare.
+proc extent {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc free_clock_leaves {block port {max_extent 250}} {
+    set leaves {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] < 3} {
+            continue
+        }
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] ne "CLK"} {
+                set leaf 0
+                break
+            }
+        }
+        if {!$leaf} {
+            continue
+        }
+        set source $net
+        set inverted 0
+        for {set depth 0} {$depth < 40 && [llength [$source getBTerms]] == 0} {incr depth} {
+            set driver [net_driver $source]
+            if {$driver eq "NULL"} {
+                break
+            }
+            set master [[$driver getMaster] getName]
+            if {[regexp {__(clkinv|inv)_[0-9]+$} $master]} {
+                set inverted [expr {!$inverted}]
+            } elseif {![regexp {__(clkbuf|buf)_[0-9]+$} $master]} {
+                break
+            }
+            set input NULL
+            foreach iterm [$driver getITerms] {
+                if {[$iterm isInputSignal]} {
+                    set input [$iterm getNet]
+                }
+            }
+            if {$input eq "NULL"} {
+                break
+            }
+            set source $input
+        }
+        set bterms [$source getBTerms]
+        if {!$inverted && [llength $bterms] == 1 && [[lindex $bterms 0] getName] eq $port
+                && [extent $net] <= $max_extent} {
+            lappend leaves $net
+        }
+    }
+    if {[llength $leaves] == 0} {
+        error "no leaf of the $port tree found"
+    }
+    return $leaves
+}
+
+# The leaf with a sink nearest to a place, and that sink's place
+proc nearest_leaf {leaves location} {
+    lassign $location x y
+    set best ""
+    set best_place ""
+    set best_distance 1e18
+    foreach net $leaves {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set place [[$iterm getInst] getLocation]
+            lassign $place px py
+            set distance [expr {abs($px - $x) + abs($py - $y)}]
+            if {$distance < $best_distance} {
+                set best $net
+                set best_place $place
+                set best_distance $distance
+            }
+        }
+    }
+    return [list $best $best_place]
+}
+
 proc add_memory_deselect {block flop_master} {
     set db [ord::get_db]
     set flop_cell [$db findMaster $flop_master]
@@ -88,6 +181,7 @@ proc add_memory_deselect {block flop_master} {
     }
     set scan_flop [expr {[$flop_cell findMTerm SCD] ne "NULL"}]
     set reset_nets [reset_sync_nets $block]
+    set leaves {}
 
     set added {}
     set removed {}
@@ -115,14 +209,20 @@ proc add_memory_deselect {block flop_master} {
         odb::dbInst_destroy $old_enable
 
         # Chip select at the edge before
-        # The register takes the tree net ahead of the gate's own small leaf
-        # buffer, which lies beside the memory. The request register's leaf
-        # net can run several hundred microns, and the gate's leaf buffer is
-        # too weak for a second sink, so neither has clock slew to spare.
+        # The register joins the free-running clk_core leaf with a sink
+        # nearest to the gate, and is placed beside that sink. The request
+        # register's own leaf can come from a buffer several hundred microns
+        # away, the gate's small leaf buffer has no slew to spare for a second
+        # sink, and beside the west memories the nearest leaf is up to 200 um
+        # off, so the register's data wires are stretched instead of a clock
+        # leaf.
         set clock_net [[$gate findITerm CLK] getNet]
-        set leaf [net_driver $clock_net]
-        if {$leaf ne "NULL" && [regexp {__(clk)?buf_[0-9]+$} [[$leaf getMaster] getName]]} {
-            set clock_net [[$leaf findITerm A] getNet]
+        set register_location $location
+        if {$placed} {
+            if {[llength $leaves] == 0} {
+                set leaves [free_clock_leaves $block clk_core]
+            }
+            lassign [nearest_leaf $leaves $location] clock_net register_location
         }
         set last_net [odb::dbNet_create $block $wrapper.csb_last]
         set flop [odb::dbInst_create $block $flop_cell "$wrapper.csb_last\$_DFF_P_"]
@@ -146,9 +246,9 @@ proc add_memory_deselect {block flop_master} {
         [$enable findITerm B1] connect $scan_mode
         [$enable findITerm Y] connect $enable_net
 
-        foreach inst [list $flop $enable] {
+        foreach inst [list $flop $enable] place [list $register_location $location] {
             if {$placed} {
-                $inst setLocation {*}$location
+                $inst setLocation {*}$place
                 $inst setPlacementStatus PLACED
             }
             lappend added [$inst getName]

@@ -341,3 +341,160 @@ These are not covered, and stand as listed weaknesses:
 * The macro is left selected with its clock stopped after every access. The
   kit's model keeps its data then, but no transistor-level run of the macro
   was made (design review, row 33).
+
+Release 1.2
+-----------
+
+The locked testbench and model are unchanged, and the release 1.2 RTL runs
+them as ``design_deselect.json`` lists them. The testbench holds
+``scan_mode`` low and cannot see a macro's sampled chip select, so two
+benches of our own cover the memory deselect: a unit bench of the wrappers
+and a top-level run on the routed netlist. Both were written from the
+specification by someone other than the RTL's author. The figures of this
+section come from the runs named in the release 1.2 record.
+
+Memory deselect unit bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/unit/deselect_tb.sv`` starts from the 1.1 bench and runs the three 1.2
+wrappers and the core reset synchronizer with the kit's memory and cell
+models. The simulator starts flops and latches unknown, and the kit's
+models turn an unknown enable into an edge that samples an inactive
+select, which would hide a missing reset term. So the bench deposits a
+power-up state that a silicon flop could take and that leaves every macro
+unclocked: ``csb_q``, ``web_q`` and ``csb_last`` inactive, both
+synchronizer stages released, the gate latches closed and each model's
+sampled select active. It flags an unknown on any ``clk0`` from the first
+edge, and at every cycle in which a memory's clock is stopped it reads the
+sampled select inside the kit's model and requires it inactive, from the
+third edge of the power-up reset on.
+
+Two checks of the 1.1 bench are wrong for release 1.2 and change with the
+specification (design review, row 34):
+
+* The edge count now expects an edge for each access, one after the last
+  access of each run, and one for every edge of the core reset. Each edge
+  is counted once, as an access, else an added edge, else a reset edge,
+  and the totals must balance for every memory.
+* The read data is checked where the unit takes it, three cycles after chip
+  select, and must be unknown in the cycle after, as the kit's model drives
+  it.
+
+The 1.1 bench itself stays as it is for release 1.1. ``make deselect-bench``
+runs the bench with seeds 1 to 5, in about a tenth of a second each, and CI
+and ``make signoff`` run it. Seed 1 gives:
+
+===========================================  ==========  ==========  ==========
+figure                                       32x512      32x256      8x1024
+===========================================  ==========  ==========  ==========
+clock edges                                  4,938       4,138       6,458
+accesses                                     4,230       3,414       5,745
+runs of accesses, each with an added edge    600         620         610
+reset edges not counted above                108         104         103
+===========================================  ==========  ==========  ==========
+
+The scenarios are the ten of the 1.1 bench and these: isolated reads and
+writes, idle cycles, back-to-back runs, a reset asserted at a random phase
+in the middle of a run (11 accesses completed as the reset reached the
+wrappers in seed 1), and the entry into scan mode with an access on the
+last edge before the entry order starts. The exit runs in the 1.2 order
+with the request registers, ``csb_last`` and both synchronizer stages left
+at random values by the emulated shift. The bench keeps a model of every
+memory's contents and compares all 26,880 words against it after each
+scenario, so a read or write on an added edge would show.
+
+Six faults show that the bench catches what it is meant to. Each is a patch
+on the 1.2 RTL copy in ``tests/faults``, planted by
+``signoff/kgeo_deselect.toml`` as a ``[[fault]]`` whose command is ``make
+deselect-bench``. Every seed fails on each of them.
+
+==============================  ========================================================
+fault                           what the bench reports
+==============================  ========================================================
+no added edge (1.1 enable)      ``clk0 gave 0 edges, expected 1 (added edge)`` and the
+                                macro selected with its clock stopped
+reset term left out             ``power-up reset: kgeo_sram_32x512 clk0 gave 0 edges,
+                                expected 1 (reset)``
+added edge in scan mode         ``clk0 gave 1 edges in scan mode``
+enable stuck at 0 (from 1.1)    ``clk0 gave 0 edges, expected 1 (access)``
+enable one cycle late (1.1)     ``clk0 gave 1 edges, expected 0 (none)``
+gate open in scan mode (1.1)    ``clk0 gave 1 edges in scan mode``
+==============================  ========================================================
+
+On a failure, ``make deselect-bench`` prints the bench's failure lines
+grouped by kind, so that each fault's own line shows and not only the
+power-up lines that three of them share.
+
+Tables through a scan test
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/gate/scan_tables_tb.sv`` runs a routed netlist with the kit's cell and
+memory models, through the block's pins. It loads every word of the eight
+memories (1,024 knots, 2,048 height cells and 256 attitude samples through
+the register port and the attitude link), reads some back, offers events
+back to back, and enters scan mode in the 1.2 order with about 13 events
+in flight. It shifts two full loads of every chain plus 200 cycles and
+checks that each chain shifts out what went in, captures three times, and
+leaves in the 1.2 order. It then reads all 4,096 words back. At the entry,
+after the exit and after the readback it also reads each macro's sampled
+chip select from the kit's model and requires all eight inactive. ``make
+scan-tables`` runs it on the 1.2 layout in about five seconds. Two bad
+inputs fail it:
+
+* ``make scan-tables-selftest`` runs it on the routed netlist of release
+  1.0 (the ECO onto the kit update), whose memories are clocked through
+  shift and capture: 1,654 of 4,096 words change with seed 1, in all eight
+  memories (1,114 to 1,677 over seeds 1 to 10).
+* ``make scan-tables-selftest-memclk`` runs it on the 1.1 layout, which
+  keeps the tables but leaves all eight memories selected at the entry,
+  after the exit and after the readback.
+
+The two patterns had to be strong: with one chain load and a few hundred
+words, the 1.0 netlist changed only 31 words, because the chains start
+unknown and the kit's model ignores writes to an unknown address.
+
+Other checks
+~~~~~~~~~~~~
+
+The memory-driver check takes the 1.2 enable with ``--deselect``: the
+gate's enable must be one cell whose Liberty function is
+``!((a & b & c) | d)``, with ``d`` the ``scan_mode`` port, and ``a``, ``b``
+and ``c`` the flop of ``csb0``, a flop without asynchronous controls whose
+data is that flop, and the output of the core reset's bypass multiplexer,
+whose functional input is a flop without asynchronous controls. The bad
+netlist ``tests/cases/macro_drivers_deselect.v`` holds one correct memory
+and ten faults (the 1.1 NOR, an and-or without inversion, the reset term
+tied, from the asynchronous stage, from the pin or inverted, ``csb_last``
+from another memory or missing, the scan term on ``scan_en``, and a
+``csb_last`` with a reset), each with its own failure line. The 1.1
+netlists fail ``--deselect`` too.
+
+The equivalence checker proves the 1.2 layout equal to the 1.2 RTL (``make
+equiv-deselect``) with ``scan_en`` and ``scan_mode`` held low, and finds the
+1.1 layout not equal to it (``make equiv-deselect-selftest``). The scan
+shift check runs with the new chain report, and the floorplan check holds
+the chains to one register of difference.
+
+These are not covered, and stand as listed weaknesses:
+
+* The unit bench runs the RTL of the wrappers with zero-delay cells, from
+  one power-up state. The scan chains are emulated by force, the wrappers
+  have no ``scan_en``, and there is no ``clk_reg``, so those steps of the
+  orders are simulated only in the top-level run.
+* The top-level run and the unit bench change ``scan_mode`` only with
+  ``clk_core`` stopped. Neither can show the short clock pulse of a badly
+  timed change, which zero-delay simulation does not produce (design
+  review, row 36).
+* The top-level run enters scan mode at a random phase, not with an access
+  forced onto the last edge. It keeps ``rst_reg_n`` high throughout and
+  misses a stray write of an equal value or to an unknown address.
+* The read data after an added edge is checked as unknown only because the
+  kit's model makes it so. Nothing here shows what the silicon macro drives
+  then, and no unit uses it.
+* The memory-driver check does not look at ``csb_last``'s clock, and it
+  takes any flop without asynchronous controls on the multiplexer's
+  functional input, not only the synchronizer's last stage.
+* A ``web_q`` that is not cleared in reset is not detected, as in 1.1.
+* Checks of the unit bench that were never seen to fail: added edges
+  against runs, an edge passed by a stale ``csb_last``, the missing access
+  on the last edge before the entry, and a read that is never compared.

@@ -15,6 +15,22 @@ kgeo,setup_slack_ns,0.75908
 kgeo,synth_cells,43285
 kgeo,timed_endpoints,34916
 kgeo,wire_length_um,2.57918e+06
+kgeo_deselect,bench_cycles_per_event,20
+kgeo_deselect,bench_latency_cycles,100
+kgeo_deselect,bench_position_error_m,92.5
+kgeo_deselect,cell_area_um2,599800
+kgeo_deselect,core_area_um2,3.06281e+06
+kgeo_deselect,die_area_um2,3.14215e+06
+kgeo_deselect,excepted_endpoints,338
+kgeo_deselect,exceptions,11
+kgeo_deselect,hold_slack_ns,0.124305
+kgeo_deselect,max_delays_ns,12.5
+kgeo_deselect,period_ns,12.5
+kgeo_deselect,power_mw,70.4054
+kgeo_deselect,setup_slack_ns,0.377685
+kgeo_deselect,synth_cells,43427
+kgeo_deselect,timed_endpoints,34454
+kgeo_deselect,wire_length_um,2.63987e+06
 kgeo_eco,bench_cycles_per_event,20
 kgeo_eco,bench_latency_cycles,100
 kgeo_eco,bench_position_error_m,92.5

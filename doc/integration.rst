@@ -86,14 +86,14 @@ block's own share, measured by sign-off from the strap ends, is given below,
 so the processor's grid has 2.70 points (48.6 mV) from its supply to the
 strap ends of each copy.
 
-==================================  ================  ================  ================
-figure                              frozen design     ECO               release 1.1
-==================================  ================  ================  ================
-power on the sustained workload     81.6 mW           82.8 mW           69.9 mW
-of which the memories' Liberty      13.7 mW           13.7 mW           0.8 mW
-drop in the block, worst rail       5.4 mV (0.30%)    5.4 mV (0.30%)    4.4 mV (0.25%)
-left to the processor's grid        48.6 mV (2.70%)   48.6 mV (2.70%)   49.6 mV (2.75%)
-==================================  ================  ================  ================
+==================================  ===============  ===============  ===============  ===============
+figure                              frozen design    ECO              release 1.1      release 1.2
+==================================  ===============  ===============  ===============  ===============
+power on the sustained workload     81.6 mW          82.8 mW          69.9 mW          70.4 mW
+of which the memories' Liberty      13.7 mW          13.7 mW          0.8 mW           1.3 mW
+drop in the block, worst rail       5.4 mV (0.30%)   5.4 mV (0.30%)   4.4 mV (0.25%)   4.5 mV (0.25%)
+left to the processor's grid        48.6 mV (2.70%)  48.6 mV (2.70%)  49.6 mV (2.75%)  49.5 mV (2.75%)
+==================================  ===============  ===============  ===============  ===============
 
 All the drop and power figures are estimates. The power and drop analyses
 add 6 mW for each of the eight memories, as the block's targets state,
@@ -101,7 +101,9 @@ because the memories have typical-only views, so 48 mW of every power
 figure is that allowance and does not follow the memories' activity. The
 rest comes from Liberty, and glitch power is not counted, since the activity
 comes from a simulation without cell delays. The four copies draw about
-330 mW together in release 1.0 and about 280 mW in release 1.1.
+330 mW together in release 1.0 and about 280 mW in releases 1.1 and 1.2.
+A release 1.2 copy held in reset draws its memories' full clock power,
+about 13.7 mW more than in operation, for as long as the reset lasts.
 
 Clocks and resets
 -----------------
@@ -347,6 +349,52 @@ Release 1.1 is built on the updated kit alone, so a processor on the
 installed kit still takes the frozen views. The 1.1 models and SPEF were
 written with the updated kit's Liberty and rules, as the ECO's were.
 
+Release 1.2
+-----------
+
+Release 1.2 leaves every memory deselected whenever its clock is stopped.
+In release 1.1 a memory stops with the chip select of its last access
+latched, and is never clocked between power-up and its first access,
+states that the memory's views do not cover. Release 1.2 is a functional
+ECO on the 1.1 routed layout, and is otherwise the same block: outline,
+pins and their order, memories, clock trees, the power grid and the
+placement of every 1.1 cell but those that repair moved are those of
+release 1.1.
+
+Each wrapper gains one scan register, ``csb_last``, which holds the chip
+select of the edge before, and the gate's enable becomes
+``(~csb_q | ~csb_last | ~rst_sync_n) & ~scan_mode`` in one ``a31oi_2``.
+The gate then passes the edge of every access, one edge after the last
+access of each run, at which the memory samples an inactive select, and
+every edge while the core reset is asserted. No read or write happens on
+the added edge. The memories' clocks arrive within 9 ps of release 1.1, and
+clock skew and port timing are unchanged within 2 ps.
+
+=============================  ========================  ========================
+figure                         release 1.1               release 1.2
+=============================  ========================  ========================
+setup slack, ss                +0.378 ns                 +0.378 ns
+hold slack, worst corner       +0.127 ns                 +0.124 ns
+power on the workload          69.9 mW                   70.4 mW
+memory clocks held in reset    stopped                   open, about 13.7 mW
+drop in the block              4.4 mV (0.25%)            4.5 mV (0.25%)
+memory left selected           after every access        never, once a reset has
+                                                         been applied
+scan test                      keeps the tables, in the  keeps the tables, in the
+                               1.1 order (section Test)  1.2 order (section Test)
+scan chains                    1,158 or 1,159 (core)     1,159 or 1,160 (core)
+sign-off                       SIGNOFF PASS              SIGNOFF PASS
+=============================  ========================  ========================
+
+A processor on the updated kit takes the release 1.2 views,
+``build/handoff/deselect``, for all four copies. The 1.1 views stay valid
+for timing and differ in the power in reset, the scan chains and the scan
+order. The tester's chain lengths change, and its scan entry must now hold
+``rst_core_n`` low for three ``clk_core`` edges and stop ``clk_core`` for
+every change of ``scan_mode`` (section Test). The 1.2 views were written
+with the updated kit's Liberty and rules, and ``make check-views`` found them
+within 6.7 ps at ss and 2.0 ps at ff.
+
 Estimates
 ---------
 
@@ -400,9 +448,9 @@ The top level must take these points into account when it reads the views:
 * ``make check-views`` compares the ss and ff models with flat timing of the
   routed netlist and its SPEF at every link, register and scan port, within
   10 ps. In the release build the largest differences were 6.5 ps at ss and
-  2.1 ps at ff for the frozen views, and 6.9 ps and 2.0 ps for the ECO's. The
-  The release 1.1 views were within 6.9 ps at ss and 2.0 ps at ff. The
-  reset arcs, the crossings between the two clocks inside the block, slews
+  2.1 ps at ff for the frozen views, and 6.9 ps and 2.0 ps for the ECO's.
+  The release 1.1 views were within 6.9 ps at ss and 2.0 ps at ff, and the
+  release 1.2 views within 6.7 ps and 2.0 ps. The reset arcs, the crossings between the two clocks inside the block, slews
   other than 0 ns and loads other than 10 fF are not compared.
 * Flat timing of ``kgeo.v`` needs the kit's typical views of the three
   memories as well.

@@ -36,10 +36,11 @@ port              dir   width  clock      meaning
 ``scan_out``      out   8      both       chain outputs
 ================  ====  =====  =========  ==================================================
 
-In release 1.1 ``scan_mode`` also holds every memory's clock stopped, and
-the tester must enter and leave scan mode in the order that the
-Kosciusko-GEO integration notes give (Test), or a copy can write words into
-its tables.
+In releases 1.1 and 1.2 ``scan_mode`` also holds every memory's clock
+stopped, and the tester must enter and leave scan mode in the order that
+the Kosciusko-GEO integration notes give for the release (Test), or a copy
+can write words into its tables. In release 1.2 ``scan_mode`` may change
+only while ``clk_core`` is stopped low.
 
 Links
 -----

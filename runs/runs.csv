@@ -35,3 +35,7 @@ memclk_01b_gate_in_buffer_place,memclk_gate,0.100,0.000,0.083,,0,,memclk_01_gate
 memclk_01c_finish,memclk_finish,0.100,0.000,0.123,,0,,memclk_01_gates_on_leaf_buffers
 memclk_01d_signoff,signoff,0.378,0.000,0.127,,0,599370,memclk_01_gates_on_leaf_buffers
 signoff_05_release_memclk,release,0.378,0.000,0.127,,0,599370,signoff_05_release_1_1
+deselect_01a_buffer_tap,deselect_stage,-0.925,-4.920,-0.089,,0,,deselect_01_registers_on_compact_leaves
+deselect_01b_gate_leaf_signoff,signoff,0.370,0.000,0.107,,0,600620,deselect_01_registers_on_compact_leaves
+deselect_01c_compact_leaf_finish,deselect_finish,0.101,0.000,0.123,,0,,deselect_01_registers_on_compact_leaves
+deselect_01d_signoff,signoff,0.378,0.000,0.124,,0,599800,deselect_01_registers_on_compact_leaves

@@ -39,3 +39,4 @@ deselect_01a_buffer_tap,deselect_stage,-0.925,-4.920,-0.089,,0,,deselect_01_regi
 deselect_01b_gate_leaf_signoff,signoff,0.370,0.000,0.107,,0,600620,deselect_01_registers_on_compact_leaves
 deselect_01c_compact_leaf_finish,deselect_finish,0.101,0.000,0.123,,0,,deselect_01_registers_on_compact_leaves
 deselect_01d_signoff,signoff,0.378,0.000,0.124,,0,599800,deselect_01_registers_on_compact_leaves
+signoff_06_release_deselect,release,0.378,0.000,0.124,,0,599800,signoff_06_release_1_2

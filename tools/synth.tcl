@@ -66,7 +66,12 @@ set units [lsort -decreasing [concat $units $lanes]]
 # Lane reserve
 # The kit update removes the cells that the lane compressors use most and
 # adds wire capacitance, so the lanes' own paths are built 0.6 ns short of
-# the period.
+# the period. A synthesis on the updated kit itself sees both, and sets
+# LANE_RESERVE_NS to 0.
+set lane_reserve 0.6
+if {[info exists ::env(LANE_RESERVE_NS)]} {
+    set lane_reserve $::env(LANE_RESERVE_NS)
+}
 set lane_registers {}
 foreach register [all_registers] {
     set name [get_full_name $register]
@@ -76,7 +81,9 @@ foreach register [all_registers] {
         }
     }
 }
-set_path_margin 0.6 -from $lane_registers -to $lane_registers
+if {$lane_reserve > 0} {
+    set_path_margin $lane_reserve -from $lane_registers -to $lane_registers
+}
 
 proc unit_of {name} {
     foreach unit $::units {

@@ -203,7 +203,7 @@ Test
 
 Every register of a copy is on one of its eight scan chains. The chains are
 stitched by location in the layout, and the ECO keeps the frozen chains.
-Release 1.2 adds one register beside each memory and stitches each into a
+Release 1.2 adds one register for each memory and stitches each into a
 ``clk_core`` chain, between two registers of it.
 
 =====  ==========  ========================================  ========================================

@@ -1050,14 +1050,21 @@ at which the release reaches the wrappers, with every macro deselected.
 Timing
 ~~~~~~
 
-``csb_last`` sits beside its memory's gate and takes the tree net ahead of
-the gate's own leaf buffer, so that it is clocked about one buffer earlier
-than the gate. The request registers' leaf nets can run several hundred
-microns, and the gate's leaf buffer (``clkbuf_1``) is too weak for a second
-sink, so neither has clock slew to spare for the new register. Both enable inputs have most of a cycle:
-``csb_q`` and ``csb_last`` come straight from flops, and ``rst_sync_n`` from
-the synchronizer's last stage through its bypass multiplexer and buffer
-tree. The memory clocks and the read paths are those of release 1.1.
+``csb_last`` hangs on an ordinary leaf of the free-running ``clk_core``
+tree, so it is clocked like the registers around it. A leaf qualifies when
+it drives clock pins alone, leads back to the clock port through buffers and
+inverters only, without inversion, and its pins span at most 250 um (half
+perimeter). Each register takes the qualifying leaf with a sink nearest to
+its memory's gate and is placed at that sink, as close as legalization
+allows. The leaf then gains only a short branch, and the register's data
+wires take up the distance to the gate (14 to 148 um in the 1.2 layout). The
+request registers' leaf nets can run several hundred microns, and the gate's
+leaf buffer (``clkbuf_1``) is too weak for a second sink, so neither has
+clock slew to spare for the new register. Both enable inputs have most of a
+cycle: ``csb_q`` and ``csb_last`` come straight from flops, and
+``rst_sync_n`` from the synchronizer's last stage through its bypass
+multiplexer and buffer tree. The memory clocks and the read paths are those
+of release 1.1.
 
 Chains
 ~~~~~~

@@ -100,6 +100,8 @@ include eco/eco.mk
 include flow/handoff.mk
 include eco/memclk/memclk.mk
 include eco/deselect/deselect.mk
+include grade90/grade90.mk
+include tools/grade90.mk
 
 # Reports and picture
 reports: $(REPORT_DIR)/place_summary.txt

@@ -1,0 +1,172 @@
+# Release 2.0: the 90 MHz grade kgeo_90, a new implementation of the release
+# 1.2 function on the updated kit, included by the Makefile after the ECOs
+
+GRADE_DIR := $(BUILD_DIR)/grade90
+GRADE_RTL_DIR := $(GRADE_DIR)/rtl
+GRADE_STAMP_DIR := $(GRADE_DIR)/stamps
+GRADE_KIT_DIR := $(GRADE_DIR)/kit
+GRADE_FLOW_DIR := $(GRADE_DIR)/flow
+GRADE_LOG_DIR := $(GRADE_FLOW_DIR)/logs
+GRADE_REPORT_DIR := $(GRADE_FLOW_DIR)/reports
+GRADE_DESIGN := design_90.json
+GRADE_SDC := constraints/kgeo_90_func.sdc
+GRADE_SDC_FILES := $(GRADE_SDC) constraints/kgeo_90_shift.sdc constraints/kgeo_90_common.tcl
+GRADE_SIGNOFF_CONFIG := signoff/kgeo_90.toml
+GRADE_SYNTH_NETLIST := $(GRADE_DIR)/synth/kgeo.v
+
+# The grade's own changes, one patch for each unit, applied in the order of
+# their numbers after the 1.1 and 1.2 patches
+GRADE_PATCHES := $(sort $(wildcard grade90/rtl/*.patch))
+GRADE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GRADE_DESIGN)"))["files"]))')
+
+.PHONY: grade90-rtl grade90-kit grade90-floorplan grade90-scan grade90-pdn grade90-place \
+	grade90-signoff-early
+
+grade90-rtl: $(GRADE_RTL_FILES)
+
+# RTL of the grade
+# The frozen RTL with the 1.1 patch, the 1.2 patch and the grade's patches,
+# in a copy of its own.
+$(GRADE_STAMP_DIR)/rtl.sha: $(wildcard rtl/*.sv) eco/memclk/rtl.patch eco/deselect/rtl.patch $(GRADE_PATCHES) FORCE
+	$(stamp)
+$(GRADE_RTL_FILES) &: $(GRADE_STAMP_DIR)/rtl.sha
+	rm -rf $(GRADE_DIR)/rtl_patched
+	mkdir -p $(GRADE_DIR)/rtl_patched
+	cp -r rtl $(GRADE_DIR)/rtl_patched/
+	patch -s -d $(GRADE_DIR)/rtl_patched -p1 < eco/memclk/rtl.patch
+	patch -s -d $(GRADE_DIR)/rtl_patched -p1 < eco/deselect/rtl.patch
+	for unit in $(GRADE_PATCHES); do \
+		patch -s -d $(GRADE_DIR)/rtl_patched -p1 < $$unit || { echo "$$unit does not apply"; exit 1; }; \
+	done
+	rm -rf $(GRADE_RTL_DIR)
+	mv $(GRADE_DIR)/rtl_patched/rtl $(GRADE_RTL_DIR)
+	rmdir $(GRADE_DIR)/rtl_patched
+
+# Kit
+# Run-time copies of the updated kit, laid out as the flow scripts and the
+# synthesis script read a kit, with the drive-0 variants out of use.
+GRADE_KIT_VIEW := $(GRADE_KIT_DIR)/kit_view.txt
+GRADE_PLATFORM_DIR = $(abspath $(GRADE_KIT_DIR))/flow_home/platforms/sky130hd
+GRADE_PDK_ROOT = $(abspath $(GRADE_KIT_DIR))/pdk
+GRADE_FLOW_HOME = $(abspath $(GRADE_KIT_DIR))/flow_home
+
+grade90-kit: $(GRADE_KIT_VIEW)
+
+$(GRADE_STAMP_DIR)/kit.sha: grade90/kit_view.py $(ECO_KIT_FILES) FORCE
+	$(stamp)
+$(GRADE_KIT_VIEW): $(GRADE_STAMP_DIR)/kit.sha
+	python3 grade90/kit_view.py --kit $(ECO_KIT_DIR) --pdk-root $(PDK_ROOT) --flow-home $(FLOW_HOME) \
+		--out $(GRADE_KIT_DIR)
+
+# Layout stages
+# The floorplan, scan swap and grid stages are the frozen design's scripts,
+# run unchanged on the updated kit, so that the outline, pins and their
+# order, the memories' places and the grid are those of the released
+# outline. The later stages are the grade's own.
+GRADE_ENV := PLATFORM_DIR=$(GRADE_PLATFORM_DIR) PDK_ROOT=$(GRADE_PDK_ROOT) KIT_DIR=$(KIT_DIR) \
+	RESULTS_DIR=$(GRADE_FLOW_DIR) REPORTS_DIR=$(GRADE_REPORT_DIR) FLOW_THREADS=$(FLOW_THREADS) \
+	NETLIST=$(GRADE_SYNTH_NETLIST) SDC_FILE=$(GRADE_SDC) PIN_ORDER=$(PIN_ORDER)
+GRADE_COMMON := flow/setup.tcl $(GRADE_SDC_FILES) $(KIT_FILES) $(GRADE_KIT_VIEW)
+
+define run_grade_stage
+	@mkdir -p $(GRADE_LOG_DIR) $(GRADE_REPORT_DIR)
+	@echo "grade stage $(2)"
+	@$(GRADE_ENV) $(LAYOUT_RUN) $(1) > $(GRADE_LOG_DIR)/$(2).log 2>&1 \
+		|| { tail -n 30 $(GRADE_LOG_DIR)/$(2).log; echo "stage $(2) failed, see $(GRADE_LOG_DIR)/$(2).log"; exit 1; }
+endef
+
+grade90-floorplan: $(GRADE_FLOW_DIR)/1_floorplan.odb
+grade90-scan: $(GRADE_FLOW_DIR)/2_scan.odb
+grade90-pdn: $(GRADE_FLOW_DIR)/3_pdn.odb
+grade90-place: $(GRADE_FLOW_DIR)/4_place.odb
+
+$(GRADE_STAMP_DIR)/floorplan.sha: $(GRADE_SYNTH_NETLIST) $(GRADE_COMMON) flow/floorplan.tcl $(PIN_ORDER) FORCE
+	$(stamp)
+$(GRADE_FLOW_DIR)/1_floorplan.odb: $(GRADE_STAMP_DIR)/floorplan.sha
+	$(call run_grade_stage,flow/floorplan.tcl,floorplan)
+
+$(GRADE_STAMP_DIR)/scan_swap.sha: $(GRADE_FLOW_DIR)/1_floorplan.odb $(GRADE_COMMON) flow/scan_swap.tcl FORCE
+	$(stamp)
+$(GRADE_FLOW_DIR)/2_scan.odb: $(GRADE_STAMP_DIR)/scan_swap.sha
+	$(call run_grade_stage,flow/scan_swap.tcl,scan_swap)
+
+$(GRADE_STAMP_DIR)/pdn.sha: $(GRADE_FLOW_DIR)/2_scan.odb $(GRADE_COMMON) flow/pdn.tcl FORCE
+	$(stamp)
+$(GRADE_FLOW_DIR)/3_pdn.odb: $(GRADE_STAMP_DIR)/pdn.sha
+	$(call run_grade_stage,flow/pdn.tcl,pdn)
+
+$(GRADE_STAMP_DIR)/place.sha: $(GRADE_FLOW_DIR)/3_pdn.odb $(GRADE_COMMON) flow/place.tcl flow/scan_stitch.tcl FORCE
+	$(stamp)
+$(GRADE_FLOW_DIR)/4_place.odb $(GRADE_FLOW_DIR)/kgeo_placed.def $(GRADE_FLOW_DIR)/kgeo_placed.v \
+	$(GRADE_REPORT_DIR)/scan_chains.rpt &: $(GRADE_STAMP_DIR)/place.sha
+	$(call run_grade_stage,flow/place.tcl,place)
+
+# Sign-off of the placed design: constraints and taps before routing
+grade90-signoff-early: $(GRADE_FLOW_DIR)/kgeo_placed.def $(GRADE_RTL_FILES)
+	signoff run $(GRADE_SIGNOFF_CONFIG) --early $(GRADE_FLOW_DIR)/kgeo_placed.def --out $(GRADE_FLOW_DIR)/so_early
+
+# Reports and picture of the placed design
+.PHONY: grade90-reports grade90-image
+grade90-reports: $(GRADE_REPORT_DIR)/place_summary.txt
+
+$(GRADE_STAMP_DIR)/reports.sha: $(GRADE_FLOW_DIR)/4_place.odb $(GRADE_COMMON) flow/reports.tcl FORCE
+	$(stamp)
+$(GRADE_REPORT_DIR)/place_summary.txt: $(GRADE_STAMP_DIR)/reports.sha
+	$(call run_grade_stage,flow/reports.tcl,reports)
+	@cat $@
+
+# Clock trees, routing and the final views
+.PHONY: grade90-cts grade90-route grade90-finish grade90-gds
+grade90-cts: $(GRADE_FLOW_DIR)/5_cts.odb
+grade90-route: $(GRADE_FLOW_DIR)/6_route.odb
+grade90-finish: $(GRADE_FLOW_DIR)/7_final.def
+grade90-gds: $(GRADE_FLOW_DIR)/kgeo.gds
+
+$(GRADE_STAMP_DIR)/cts.sha: $(GRADE_FLOW_DIR)/4_place.odb $(GRADE_COMMON) grade90/flow/cts.tcl FORCE
+	$(stamp)
+$(GRADE_FLOW_DIR)/5_cts.odb: $(GRADE_STAMP_DIR)/cts.sha
+	$(call run_grade_stage,grade90/flow/cts.tcl,cts)
+
+GRADE_ROUTED_VIEWS := $(addprefix $(GRADE_FLOW_DIR)/,6_route.odb 6_route_slow.spef 6_route_fast.spef)
+
+$(GRADE_STAMP_DIR)/route.sha: $(GRADE_FLOW_DIR)/5_cts.odb $(GRADE_COMMON) flow/route.tcl FORCE
+	$(stamp)
+$(GRADE_ROUTED_VIEWS) &: $(GRADE_STAMP_DIR)/route.sha
+	$(call run_grade_stage,flow/route.tcl,route)
+
+GRADE_FINAL_VIEWS := $(addprefix $(GRADE_FLOW_DIR)/,7_final.odb 7_final.def 7_final.v \
+	kgeo_slow.spef kgeo_typical.spef kgeo_fast.spef)
+
+$(GRADE_STAMP_DIR)/finish.sha: $(GRADE_ROUTED_VIEWS) $(GRADE_COMMON) flow/finish.tcl FORCE
+	$(stamp)
+$(GRADE_FINAL_VIEWS) &: $(GRADE_STAMP_DIR)/finish.sha
+	$(call run_grade_stage,flow/finish.tcl,finish)
+
+GRADE_LEF_FILES := $(ECO_KIT_DIR)/lef/sky130_fd_sc_hd.tlef $(ECO_KIT_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	$(foreach m,$(SRAM_MASTERS),$(KIT_DIR)/$(m).lef)
+
+$(GRADE_FLOW_DIR)/kgeo.gds: $(GRADE_FLOW_DIR)/7_final.def scripts/stream_gds.py $(ECO_KIT_FILES) $(KIT_FILES)
+	@mkdir -p $(GRADE_LOG_DIR)
+	klayout -zz -r scripts/stream_gds.py -rd def=$(abspath $<) -rd top=kgeo \
+		-rd tech=$(PLATFORM_DIR)/sky130hd.lyt -rd lefs="$(abspath $(GRADE_LEF_FILES))" \
+		-rd gds="$(CELL_GDS) $(SRAM_GDS)" -rd out=$(abspath $@) > $(GRADE_LOG_DIR)/gds.log 2>&1 \
+		|| { tail -n 20 $(GRADE_LOG_DIR)/gds.log; exit 1; }
+	@tail -n 1 $(GRADE_LOG_DIR)/gds.log
+
+# Cells, area and setup slack by unit of one stage's database
+# UNIT_STAGE names the database (4_place, 6_1_grt, 7_final); the routed ones
+# take their extracted slow corner.
+UNIT_STAGE ?= 4_place
+UNIT_LABEL ?= $(UNIT_STAGE)
+GRADE_UNIT_DIR := $(GRADE_DIR)/units
+UNIT_TIMING_ENV = $(if $(filter 7_final,$(UNIT_STAGE)),CLOCK_TREE_BUILT=1 SPEF_FILE=$(GRADE_FLOW_DIR)/kgeo_slow.spef,\
+	$(if $(filter 6_1_grt,$(UNIT_STAGE)),CLOCK_TREE_BUILT=1 GLOBAL_ROUTE=1,$(if $(filter 5_cts,$(UNIT_STAGE)),CLOCK_TREE_BUILT=1,)))
+
+.PHONY: grade90-unit-report
+grade90-unit-report: $(GRADE_FLOW_DIR)/$(UNIT_STAGE).odb
+	@mkdir -p $(GRADE_UNIT_DIR)
+	$(GRADE_ENV) REPORTS_DIR=$(GRADE_UNIT_DIR) INPUT_DB=$< $(UNIT_TIMING_ENV) \
+		AREA_FILE=$(GRADE_UNIT_DIR)/$(UNIT_LABEL)_area.tsv ENDPOINT_FILE=$(GRADE_UNIT_DIR)/$(UNIT_LABEL)_endpoints.rpt \
+		PATH_FILE=$(GRADE_UNIT_DIR)/$(UNIT_LABEL)_paths.rpt UNIT_PATH_FILE=$(GRADE_UNIT_DIR)/$(UNIT_LABEL)_unit_paths.rpt $(LAYOUT_RUN) grade90/unit_report.tcl \
+		> $(GRADE_UNIT_DIR)/$(UNIT_LABEL).log 2>&1 || { tail -n 20 $(GRADE_UNIT_DIR)/$(UNIT_LABEL).log; exit 1; }
+	python3 grade90/unit_table.py $(GRADE_UNIT_DIR)/$(UNIT_LABEL)

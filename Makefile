@@ -102,6 +102,7 @@ include eco/memclk/memclk.mk
 include eco/deselect/deselect.mk
 include grade90/grade90.mk
 include tools/grade90.mk
+include grade90/bench.mk
 
 # Reports and picture
 reports: $(REPORT_DIR)/place_summary.txt

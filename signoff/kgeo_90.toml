@@ -179,3 +179,31 @@ name = "memory_clock_open_in_scan"
 build = "make grade90-rtl && patch -s -d build/grade90 -p1 < tests/faults/deselect_scan_open.patch"
 command = "make grade90-deselect-bench"
 says = "edges in scan mode"
+
+# Faults of the lane's multiply-accumulate
+# The unit testbench of kgeo_lane_mac compares every writeback and
+# accumulator value with the reference model's arithmetic. Each fault is a
+# patch on the grade's RTL copy, in the carry-save product or the final add.
+[[fault]]
+name = "lane_mac_dropped_carry"
+build = "make grade90-rtl && patch -s -d build/grade90 -p1 < tests/faults/lane_mac_dropped_carry.patch"
+command = "make grade90-lane-mac-bench"
+says = "random: writeback"
+
+[[fault]]
+name = "lane_mac_misplaced_digit_one"
+build = "make grade90-rtl && patch -s -d build/grade90 -p1 < tests/faults/lane_mac_misplaced_digit_one.patch"
+command = "make grade90-lane-mac-bench"
+says = "random: writeback"
+
+[[fault]]
+name = "lane_mac_subtract_carry_in"
+build = "make grade90-rtl && patch -s -d build/grade90 -p1 < tests/faults/lane_mac_subtract_carry_in.patch"
+command = "make grade90-lane-mac-bench"
+says = "random: acc"
+
+[[fault]]
+name = "lane_mac_top_carry"
+build = "make grade90-rtl && patch -s -d build/grade90 -p1 < tests/faults/lane_mac_top_carry.patch"
+command = "make grade90-lane-mac-bench"
+says = "random: writeback"

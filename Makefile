@@ -103,6 +103,7 @@ include eco/deselect/deselect.mk
 include grade90/grade90.mk
 include tools/grade90.mk
 include grade90/bench.mk
+include grade90/clock_ndr.mk
 
 # Reports and picture
 reports: $(REPORT_DIR)/place_summary.txt

@@ -104,6 +104,7 @@ include grade90/grade90.mk
 include tools/grade90.mk
 include grade90/bench.mk
 include grade90/clock_ndr.mk
+include grade90/checks.mk
 
 # Reports and picture
 reports: $(REPORT_DIR)/place_summary.txt

@@ -41,6 +41,7 @@ $(GRADE_RTL_FILES) &: $(GRADE_STAMP_DIR)/rtl.sha
 	rm -rf $(GRADE_RTL_DIR)
 	mv $(GRADE_DIR)/rtl_patched/rtl $(GRADE_RTL_DIR)
 	rmdir $(GRADE_DIR)/rtl_patched
+	sed 's|build/grade90/rtl/|rtl/|' $(GRADE_DESIGN) > $(GRADE_DIR)/design.json
 
 # Kit
 # Run-time copies of the updated kit, laid out as the flow scripts and the
@@ -124,7 +125,7 @@ grade90-gds: $(GRADE_FLOW_DIR)/kgeo.gds
 
 $(GRADE_STAMP_DIR)/cts.sha: $(GRADE_FLOW_DIR)/4_place.odb $(GRADE_COMMON) grade90/flow/cts.tcl FORCE
 	$(stamp)
-$(GRADE_FLOW_DIR)/5_cts.odb: $(GRADE_STAMP_DIR)/cts.sha
+$(GRADE_FLOW_DIR)/5_cts.odb $(GRADE_FLOW_DIR)/5_cts.def &: $(GRADE_STAMP_DIR)/cts.sha
 	$(call run_grade_stage,grade90/flow/cts.tcl,cts)
 
 GRADE_ROUTED_VIEWS := $(addprefix $(GRADE_FLOW_DIR)/,6_route.odb 6_route_slow.spef 6_route_fast.spef)

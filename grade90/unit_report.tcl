@@ -28,6 +28,8 @@ set units {
     clock_tree    {^(clkbuf|clkload|cts)}
     hold          {^hold}
     port_buffers  {^(input|output)\d+$}
+    fill          {^FILLER}
+    antenna       {^ANTENNA}
 }
 
 proc unit_of_name {name} {
@@ -66,7 +68,7 @@ for {set pass 0} {$pass < 8 && [llength $pending] > 0} {incr pass} {
             }
             foreach other [$net getITerms] {
                 set name [[$other getInst] getName]
-                if {[dict exists $unit_of $name] && [dict get $unit_of $name] ni {taps clock_tree port_buffers}} {
+                if {[dict exists $unit_of $name] && [dict get $unit_of $name] ni {taps clock_tree port_buffers fill antenna}} {
                     set unit [dict get $unit_of $name]
                     break
                 }

@@ -19,7 +19,7 @@ UNITS = [
     ("event_buffer", r"u_event_buffer\."),
     ("config", r"u_config\."),
 ]
-KINDS = ["taps", "clock_tree", "hold", "port_buffers"]
+KINDS = ["taps", "clock_tree", "hold", "port_buffers", "antenna", "fill"]
 
 
 def read_run(prefix):
@@ -74,3 +74,5 @@ for label in labels:
         row += f" {entry['cells']:7d} {entry['area']:9.0f} {cell(entry['slack'], '8.3f')} {entry['failing']:5d}"
     print(row)
 print(f"{'total':14}" + "".join(f" {'':7} {total:9.0f} {'':8} {'':5}" for total in totals))
+fills = [run.get("fill", {"area": 0.0})["area"] for run in runs]
+print(f"{'without fill':14}" + "".join(f" {'':7} {total - fill:9.0f} {'':8} {'':5}" for total, fill in zip(totals, fills)))

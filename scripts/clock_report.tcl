@@ -7,6 +7,12 @@ source [file join [file dirname [info script]] .. flow setup.tcl]
 set block [ord::get_db_block]
 set constraints_dir [file join [file dirname [info script]] .. constraints]
 
+# The 90 MHz grade reads its own mode files (SDC_PREFIX=kgeo_90_).
+set sdc_prefix kgeo_
+if {[info exists ::env(SDC_PREFIX)]} {
+    set sdc_prefix $::env(SDC_PREFIX)
+}
+
 # Corners
 set cell_libs $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set memory_libs [lmap master $sram_masters {file join $kit_dir ${master}_TT_1p8V_25C.lib}]
@@ -130,7 +136,7 @@ foreach mode {func shift} {
     if {$mode eq "func"} {
         set ::scan_en_free 0
     }
-    read_sdc [file join $constraints_dir kgeo_$mode.sdc]
+    read_sdc [file join $constraints_dir $sdc_prefix$mode.sdc]
     foreach clock {clk_core clk_reg} {
         foreach scene $scenes {
             set register_latencies {}

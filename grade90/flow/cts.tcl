@@ -41,12 +41,6 @@ clock_tree_synthesis
 set_max_transition 0.75 -clock_path [all_clocks]
 report_cts -out_file $reports_dir/cts.rpt
 
-# Non-default rule on every clock net
-# The tree builder gives its rule to the upper levels only. The leaves, the
-# memory clock gates' outputs included, take it too, so that no later
-# repair or route puts a clock wire at the default spacing.
-assign_ndr -ndr CTS_NDR_0 -all_clocks
-
 # Port budgets count from the mean clock arrival, which exists only now.
 set ::clock_tree_built 1
 read_constraints $reports_dir/sdc_read_cts.log
@@ -86,3 +80,7 @@ report_checks -path_delay max -scene slow -group_path_count 10 -digits 3 > $repo
 report_checks -path_delay min -scene fast -group_path_count 10 -digits 3 > $reports_dir/cts_hold_paths.rpt
 
 write_db $results_dir/5_cts.odb
+
+# The clock nets and their rules as the tree left them, against which the
+# clock report checks the routed design
+write_def $results_dir/5_cts.def

@@ -201,7 +201,8 @@ ci-equiv: $(FLOW_DIR)/kgeo_placed.v
 
 CI_STEPS := ci-signoff ci-flow check-flow-selftest check-floorplan check-floorplan-selftest \
 	signoff-early ci-equiv checks checks-selftest eco-kit check-withdrawn-selftest memclk-bench \
-	check-macro-drivers-memclk-selftest deselect-bench check-macro-drivers-deselect-selftest
+	check-macro-drivers-memclk-selftest deselect-bench check-macro-drivers-deselect-selftest \
+	grade90-place grade90-signoff-early grade90-lane-mac-bench grade90-deselect-bench check-clock-ndr-selftest
 
 # Every step runs, and the last line counts them.
 ci:
@@ -240,6 +241,20 @@ signoff: gds eco memclk deselect
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
+
+# The 90 MHz grade: synthesis to GDS, the sign-off command and the project's
+# own checks. It stays apart from the released configurations until it is
+# closed, so that their sign-off does not wait on its open items.
+.PHONY: signoff-grade90
+signoff-grade90: grade90-gds
+	@passed=0; failed=0; \
+	for step in grade90-signoff-run grade90-checks; do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "step $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 signoff-checks:
 	$(MAKE) --no-print-directory checks CHECK_PLACED_NETLIST=$(FLOW_DIR)/7_final.v

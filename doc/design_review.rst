@@ -394,6 +394,70 @@ during an access, and counting the power by runs of accesses.
      - floorplan check on the 1.2 layout (chain balance), scan shift check
        with the new chain lengths
 
+Findings of the 90 MHz grade review
+-----------------------------------
+
+Rows 39 to 42 come from the review of the plan for the 90 MHz grade
+(release 2.0), made before its work began. The review also found these
+sound: the throughput at 20 cycles per event, the 11.111 ns crossing bound,
+the reset and scan orders (counted in edges), the 1.2 function built into
+the RTL, hold, the memory read and gate enable paths at the new period, the
+port budgets inside the block and the drop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 32 8 30 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 39
+     - The locked testbench bounds each event by 105 cycles plus 20 for each
+       event ahead, and the measured latency is 100. A grade that adds 6 of
+       the 10 cycles that the plan allowed gives 106 cycles and fails the
+       bench, though the 110-cycle goal passes.
+     - serious
+     - At most 5 cycles are added along the event path, and the grade's
+       latency table sums to at most 105. The grade adds one, in the result
+       buffer.
+     - locked testbench on the grade's RTL and netlists (101 cycles, burst
+       run bound), the grade's latency table in the specification
+   * - 40
+     - The memories leave 1,324,339 um2 of the released core, so 47% is
+       622,439 um2, and release 1.2 is 2,251 um2 below it. The withdrawn
+       cells, the balanced lane loop, added cycles and sizing for speed
+       give an estimate of 47.6 to 49.3%.
+     - serious
+     - The outline is decided at the grade's RTL freeze from the first full
+       pass in the released outline: kept if routed utilization lies within
+       43 to 47%, else a 2:1 core at 45% of the grade's routed area with the
+       same pins in the same order.
+     - floorplan check on the grade's first full pass, the outline named at
+       the freeze (specification, 90 MHz grade)
+   * - 41
+     - Every single-cycle path loses 1.348 ns, and every unit is -1.12 to
+       -1.25 ns at 90 MHz by the flow's unit slacks after the ECO's repair.
+       The plan gave the attitude store no change or cycle and left out the
+       event buffer's read index into the line of sight.
+     - serious
+     - Each unit has its own source of time in the specification, measured
+       from a synthesis at 11.111 ns on the updated kit and its placement
+       before any RTL change, and any added cycle counts within the five of
+       row 39.
+     - unit table of the specification (90 MHz grade, where the time comes
+       from), record Grade 02 for the unchanged RTL and records Grade 01, 03
+       and 04 for the changes
+   * - 42
+     - A goal on ``die_area_um2`` alone passes a 2,600 x 1,200 um die, which
+       does not fit the processor's 2,495.04 x 1,259.36 um place.
+     - minor
+     - At the grade's freeze the outline is locked as goals on die width and
+       height as well as area. The cell ceiling stays at 78,000.
+     - the outline named at the grade's freeze; the locked goals follow with
+       release 2.0
+
 Checked and found sound
 -----------------------
 

@@ -1110,6 +1110,198 @@ from 69.9 mW to about 70.3 mW in operation. A copy held in reset draws the
 memories' full clock power, about 13.7 mW, for as long as the reset lasts.
 These figures rest on the memories' typical-only views and are estimates.
 
+Speed grade kgeo_90 (release 2.0)
+---------------------------------
+
+The 90 MHz grade, ``kgeo_90``, runs ``clk_core`` at 11.111 ns for cameras
+with higher event rates. Two lanes at 20 cycles per event then take 4.5 M
+events/s. It carries the function of release 1.2, memory clock gates and
+deselect included, and no result bit changes, so the reference model stays
+as it is. The grade is a new implementation on the updated kit, from
+synthesis on, not an ECO. Every other target stands: 0.334 ns of setup and
+50 ps of hold uncertainty, 5% OCV, the port budgets in nanoseconds,
+``clk_reg`` at 25 MHz, scan shift at 20 MHz, at most 110 cycles from event in
+to result out, the drop and the layers. The crossing and reset bounds become
+one core period, 11.111 ns.
+
+RTL
+~~~
+
+The grade's RTL is the release 1.2 RTL with one patch for each unit that it
+changes, applied in order to a copy (``make grade90-rtl`` writes
+``build/grade90/rtl``, and ``design_90.json`` names it for ``kgeo_90`` alone).
+The frozen RTL under ``rtl/`` does not change.
+
+===================  ===========================================  ======
+unit                 change                                       cycles
+===================  ===========================================  ======
+solver lane          balanced multiply-accumulate (``u_mac``)     0
+CORDIC pair          each angle formed in two halves              0
+result buffer        input register ahead of the entries          1
+===================  ===========================================  ======
+
+Module names, ports and register names stay, with these exceptions. The
+lane's ``product_q`` becomes ``u_mac.product_sum_q`` and
+``u_mac.product_carry_q``, and ``acc_q`` and ``term_q`` move into ``u_mac``.
+The CORDIC pair gains ``g_first[s].g_partial.partial_angle`` and
+``g_second[s].g_partial.partial_angle`` from stage 5 on, and its ``history``
+registers from stage 5 on keep only the turns of rotations 10 to 21. The
+result buffer gains ``input_valid`` and the record register ``record``.
+
+Balanced multiply-accumulate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane's loop stays two cycles: a product issued in cycle c is added and
+written back in c + 1, and a product that needs that result issues in c + 2.
+The program, ``LANE_LATENCY``, the operand file and the 40-cycle start
+interval are unchanged. In the 1.2 lane the multiply cycle held the operand
+selects, the partial products, their reduction and a 48-bit carry-propagate
+add, and it was the lanes' worst path. In the grade the multiply cycle ends
+before the carry-propagate add. ``kgeo_lane_mac`` recodes ``operand_a`` into
+12 radix-4 Booth digits, forms 12 rows of ``operand_b`` with the usual
+sign-extension constant, and reduces the 13 rows (the constant and the ones
+of negative digits are the 13th) to two 48-bit vectors in five levels of 3:2
+counters. The two vectors are registered. In the accumulate cycle one more
+counter level adds the addend (zero, the accumulator or the registered term)
+to both vectors, each inverted for a subtraction with +2 added, and one
+48-bit adder, the shift and the saturation follow as before.
+
+==============  ===========  ===============================================
+port            width        meaning
+==============  ===========  ===============================================
+``issue``       1            a product issues in this cycle
+``operand_a``   24 signed    multiplier, Booth recoded
+``operand_b``   24 signed    multiplicand
+``term``        48 signed    registered with the product, an addend
+``add_valid``   1            the accumulator takes the sum at the end of c+1
+``add_base``    2            0 zero, 1 accumulator, 2 or 3 the term
+``add_sub``     1            subtract the product
+``add_shift``   2            0 >>> 21, 1 >>> 22, 2 >>> 24, 3 >>> 22
+``acc``         48 signed    the accumulator
+``writeback``   24 signed    sat24 of the shifted sum, in cycle c+1
+==============  ===========  ===============================================
+
+The sum is ``addend + product`` or ``addend - product`` modulo ``2**48``,
+exactly as in the 1.2 lane. With ``issue`` low the product and term
+registers hold, and with ``add_valid`` low the accumulator holds. Each lane
+has 96 more registers.
+
+Where the time comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every single-cycle path loses 1.348 ns at 90 MHz ((12.5 - 11.111) - (0.375
+- 0.334)). Against the flow's own unit slacks after the ECO's repair (run
+ECO 03, 12.5 ns) that gave -1.12 to -1.25 ns for every unit. A synthesis of
+the unchanged 1.2 RTL at 11.111 ns on the updated kit (record Grade 02)
+bought most of it: synthesis's own layout estimate met the clock with 7 ps,
+placement in the released outline left +0.411 ns at ss with scan flops,
+clock gates, OCV and uncertainty in, and routing left -0.034 ns by the flow's
+extraction. The cost was area: the synthesized cells grew by 39,900 um2
+(10.5%) against the frozen synthesis at 12.5 ns, 15,600 um2 of it in the two
+lanes, whose paths synthesis also held 0.6 ns short for the kit update that
+it now sees. The table gives each unit's worst path in that placement and
+its source of time in the grade.
+
+==============  ========  ========  ===================================  =========================================
+unit            ECO 03,   1.2 RTL,  worst path, 1.2 RTL at 11.111 ns     source of time in the grade
+                90 MHz    placed
+==============  ========  ========  ===================================  =========================================
+lanes           -1.21,    +0.533,   ``step`` to ``product_q``            balanced multiply-accumulate; no lane
+                -1.24     +0.411    (multiply cycle)                     reserve in the grade's synthesis
+attitude store  -1.20     +0.739    ``event_tag`` to                     synthesis at 11.111 ns; no RTL change,
+                                    ``u_interpolate.first_product``      so the line of sight and rotation
+                                                                         schedules stay
+event buffer    \-        +0.796    ``read_index`` to                    synthesis at 11.111 ns; no RTL change
+into line of                        ``u_line_of_sight.dr_q``
+sight
+line of sight   -1.21     +0.750    ``stage`` to ``prod_hi_q``           synthesis at 11.111 ns; no RTL change
+rotation        -1.25     +0.551    ``step`` to ``prod0_hi_q``           synthesis at 11.111 ns; no RTL change
+CORDIC pair     -1.25     +0.635    stage to stage; the angle sums       angle sums in two halves (stage 5 and
+                                    into the side FIFO (-0.405 routed    the last cycle)
+                                    in one placement)
+result buffer   -1.12     +0.421    CORDIC latitude sum into the seven   input register, one cycle
+                                    entries (-0.034 routed)
+==============  ========  ========  ===================================  =========================================
+
+The attitude store's interpolation product keeps its fixed schedule (output
+at issue + 12), because it met the clock in every placement and route of the
+grade without a change. The grade's own figures are in the README with the
+runs that made them.
+
+Latency
+~~~~~~~
+
+The grade adds one cycle, in the result buffer, of the five that the locked
+testbench leaves (its bound is 105 cycles plus 20 for each event ahead). The
+schedule up to the lane start is that of the 80 MHz design.
+
+========================  ===========================  =========================
+stage                     output valid at cycle        module
+========================  ===========================  =========================
+event buffer              head, one cycle after        ``kgeo_event_buffer``
+                          acceptance
+issue                     0                            ``kgeo_dispatch``
+attitude lookup           12                           ``kgeo_attitude_store``
+line of sight and height  14                           ``kgeo_line_of_sight``
+rotation                  26                           ``kgeo_rotation``
+lane start                28 when a lane is free       ``kgeo_dispatch``
+lane result               start + ``LANE_LATENCY``     ``kgeo_solver_lane``
+CORDIC pair               + at most 26                 ``kgeo_cordic_pair``
+result buffer             + 3 (``res_valid``)          ``kgeo_result_buffer``
+========================  ===========================  =========================
+
+The grade states ``LANE_LATENCY`` at its value, 44, since the program is
+fixed. From acceptance to ``res_valid`` that is at most 1 + 28 + 44 + 26 + 3
+= 102 cycles, within 105, and the measured figure is 101.
+
+Clock tree
+~~~~~~~~~~
+
+The memory clock gates are ordinary gates of the ``clk_core`` tree, which
+the tree builder balances with the rest. The tree's non-default rule
+(``CTS_NDR_0``, double spacing) goes on the levels that the tree builder
+gives it, and every clock net that has it at the tree stage must keep it
+through repair and routing: the clock report compares the routed layout with
+the tree stage's and fails on a net that lost the rule or has a run of wire
+off it longer than 6 um, the longest pin access of the frozen layout. A rule
+on every clock net, leaves included, left 136 such runs in the crowded lanes
+and cost 0.3 ns of setup, so the grade keeps the tree builder's levels.
+
+Outline
+~~~~~~~
+
+The grade is placed first in the released outline, with the frozen design's
+floorplan script: the same pins in the same order, the memories in the same
+places and orientations and the same grid. The memories leave 1,324,339 um2
+of that core, so 43 to 47% routed is 569,466 to 622,439 um2. If the grade's
+routed cells fit that band, it keeps the outline as a drop-in. Otherwise its
+outline is a 2:1 core at 45% of its own routed area, with the same pins on
+the same edges in the same order and the same floorplan regions scaled to
+it. The memories and their keep-outs take 1,738,473 um2 of a core, so a
+routed area A needs a core of A / 0.45 + 1,738,473 um2, rounded up to whole
+rows (2.72 um) with a width of twice the height rounded to whole sites
+(0.46 um). The die adds the released margins of 20.24 um across and 21.76 um
+up. The outline is decided at the grade's RTL freeze (README), and then joins
+the grade's locked limits as goals on die width, height and area.
+
+Expected area and power
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Against the routed release 1.2 layout, the grade's units grow where
+synthesis sized them for the shorter period (CORDIC pair, rotation, line of
+sight, about 13,000 um2 together), the clock tree grows by about 4,000 um2,
+and the balanced lanes come out near the 1.2 lanes (the carry-save registers
+offset the smaller multipliers). The grade therefore expects about 48 to 49%
+in the released outline, above the band, as the plan's estimate of 47.6 to
+49.3% said.
+
+Power rises with the clock. Of release 1.2's 70.4 mW, 48 mW are the
+memories as the drop limits take them (6 mW each), which do not scale, and
+about 22.4 mW are the cells and the memories' own Liberty figures, which
+scale with the clock (about +2.8 mW) and with the added cells (about +1 mW).
+The grade expects about 74 mW, and a drop of about 4.7 mV of the 54 mV
+allowed.
+
 Module boundaries
 -----------------
 

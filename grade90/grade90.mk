@@ -171,3 +171,12 @@ grade90-unit-report: $(GRADE_FLOW_DIR)/$(UNIT_STAGE).odb
 		PATH_FILE=$(GRADE_UNIT_DIR)/$(UNIT_LABEL)_paths.rpt UNIT_PATH_FILE=$(GRADE_UNIT_DIR)/$(UNIT_LABEL)_unit_paths.rpt $(LAYOUT_RUN) grade90/unit_report.tcl \
 		> $(GRADE_UNIT_DIR)/$(UNIT_LABEL).log 2>&1 || { tail -n 20 $(GRADE_UNIT_DIR)/$(UNIT_LABEL).log; exit 1; }
 	python3 grade90/unit_table.py $(GRADE_UNIT_DIR)/$(UNIT_LABEL)
+
+# Picture of the routed grade
+grade90-image: $(GRADE_FLOW_DIR)/kgeo_90_routed.png
+
+$(GRADE_FLOW_DIR)/kgeo_90_routed.png: $(GRADE_FLOW_DIR)/7_final.def scripts/layout_image.tcl
+	@mkdir -p $(GRADE_LOG_DIR)
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(GRADE_LEF_FILES)" DEF_FILE=$< IMAGE_FILE=$@ \
+		openroad -exit -no_splash scripts/layout_image.tcl > $(GRADE_LOG_DIR)/image.log 2>&1 \
+		|| { tail -n 20 $(GRADE_LOG_DIR)/image.log; exit 1; }

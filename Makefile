@@ -202,7 +202,8 @@ ci-equiv: $(FLOW_DIR)/kgeo_placed.v
 CI_STEPS := ci-signoff ci-flow check-flow-selftest check-floorplan check-floorplan-selftest \
 	signoff-early ci-equiv checks checks-selftest eco-kit check-withdrawn-selftest memclk-bench \
 	check-macro-drivers-memclk-selftest deselect-bench check-macro-drivers-deselect-selftest \
-	grade90-place grade90-signoff-early grade90-lane-mac-bench grade90-deselect-bench check-clock-ndr-selftest
+	grade90-place grade90-signoff-early grade90-lane-mac-bench grade90-deselect-bench check-clock-ndr-selftest \
+	grade90-check-macro-drivers-selftest
 
 # Every step runs, and the last line counts them.
 ci:

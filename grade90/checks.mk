@@ -8,8 +8,8 @@ CHECK_FLOORPLAN_GRADE = python3 scripts/check_floorplan.py --lef $(LEF_FILES) \
 	--flow flow/floorplan.tcl flow/place.tcl flow/reports.tcl --limits $(GRADE_LIMITS)
 
 .PHONY: grade90-check-withdrawn grade90-check-floorplan grade90-check-floorplan-placed grade90-clock-report \
-	grade90-check-xstate grade90-check-scan grade90-check-macro-drivers grade90-memory-timing \
-	grade90-scan-tables grade90-bench-figures grade90-checks grade90-signoff-run
+	grade90-check-xstate grade90-check-scan grade90-check-macro-drivers grade90-check-macro-drivers-selftest \
+	grade90-check-macro-drivers-selftest-memclk grade90-memory-timing grade90-scan-tables grade90-bench-figures grade90-checks grade90-signoff-run
 
 # Withdrawn cells in the synthesized netlist and the layout
 grade90-check-withdrawn: $(GRADE_SYNTH_NETLIST) $(GRADE_FINAL_VIEWS) $(ECO_KIT_DIR)/withdrawn.txt
@@ -46,9 +46,23 @@ grade90-check-scan: $(GRADE_FINAL_VIEWS) $(GRADE_CHAINS)
 	$(SCAN_CHECK) --netlist $(GRADE_FLOW_DIR)/7_final.v --chains $(GRADE_CHAINS) --build $(GRADE_CHECKS_DIR)/scan
 
 # Memory inputs from flops, clock gates with the release 1.2 enable
+# Synthesis builds the enable from its own cells, so the check proves its
+# function rather than the ECO's one and-or-invert cell.
 grade90-check-macro-drivers: $(GRADE_SYNTH_NETLIST) $(GRADE_FINAL_VIEWS)
-	$(DRIVER_CHECK) --gated-clock --deselect --expect 8 --netlist $(GRADE_SYNTH_NETLIST)
-	$(DRIVER_CHECK) --gated-clock --deselect --expect 8 --netlist $(GRADE_FLOW_DIR)/7_final.v
+	$(DRIVER_CHECK) --gated-clock --deselect-function --expect 8 --netlist $(GRADE_SYNTH_NETLIST)
+	$(DRIVER_CHECK) --gated-clock --deselect-function --expect 8 --netlist $(GRADE_FLOW_DIR)/7_final.v
+
+# Bad inputs: the function's faults, a reset bypass on the wrong select, and
+# the release 1.1 layout, whose enable has no deselect term
+grade90-check-macro-drivers-selftest:
+	$(call expect_check_failure,macro_drivers_deselect_function,$(DRIVER_CHECK) --gated-clock --deselect-function \
+		--netlist tests/cases/macro_drivers_deselect_function.v,^FAIL )
+	$(call expect_check_failure,macro_drivers_deselect_function_reset,$(DRIVER_CHECK) --gated-clock \
+		--deselect-function --netlist tests/cases/macro_drivers_deselect_function_reset.v,^FAIL )
+
+grade90-check-macro-drivers-selftest-memclk: $(MEMCLK_FLOW_DIR)/final.v
+	$(call expect_check_failure,macro_drivers_deselect_function_memclk,$(DRIVER_CHECK) --gated-clock \
+		--deselect-function --expect 8 --netlist $(MEMCLK_FLOW_DIR)/final.v,^FAIL )
 
 # Memory clock arrival and memory path slack at the grade's period
 grade90-memory-timing: $(GRADE_REPORT_DIR)/memory_timing.txt
@@ -80,7 +94,7 @@ grade90-bench-figures:
 
 GRADE_CHECK_STEPS := grade90-lane-mac-bench grade90-deselect-bench grade90-check-withdrawn grade90-check-floorplan \
 	grade90-clock-report grade90-check-xstate grade90-check-scan grade90-check-macro-drivers \
-	grade90-memory-timing grade90-scan-tables
+	grade90-check-macro-drivers-selftest grade90-memory-timing grade90-scan-tables
 
 grade90-checks:
 	@passed=0; failed=0; \

@@ -2,6 +2,7 @@
 """Checks that a flop without asynchronous reset or set drives every memory input."""
 
 import argparse
+import functools
 import re
 import sys
 from pathlib import Path
@@ -572,8 +573,8 @@ def judge_gated_clock(memory, clock_result, select_result, netlist, cells, drive
     where = f"{memory}/clk0"
     gate = clock_result.get("instance")
     roles = clock_gate_pins(cells[clock_result["master"]]) if clock_result["source"] == "logic" else None
-    if roles is None or clock_result["pin"] != roles["out"] or inverters_of(clock_result):
-        return [f"{where} is not a clock gate output through buffers: {describe(clock_result)}"]
+    if roles is None or clock_result["pin"] != roles["out"] or inverters_of(clock_result) % 2:
+        return [f"{where} is not a clock gate output through buffers and inverter pairs: {describe(clock_result)}"]
 
     faults = []
     gate_clock = trace_pin(gate, roles["clock"], netlist, cells, drivers)
@@ -595,6 +596,9 @@ def judge_gated_clock(memory, clock_result, select_result, netlist, cells, drive
     if enable is None:
         faults.append(f"{where} gate {gate}/{roles['enable']} is not connected")
         return faults
+    if deselect is not None and deselect["function"]:
+        return faults + judge_enable_function(where, gate, roles["enable"], select_result, netlist, cells, drivers,
+                                              scan_port, deselect)
     if deselect is not None:
         return faults + judge_deselect_enable(where, f"{gate}/{roles['enable']}", enable, select_result, netlist,
                                               cells, drivers, scan_port, deselect)
@@ -821,6 +825,259 @@ def judge_deselect_enable(where, gate_pin, enable, select_result, netlist, cells
     return faults
 
 
+# Enable as a function
+# With --deselect-function the enable can be any cone of combinational cells,
+# as synthesis builds it from the RTL. The cone is traced back to flops,
+# ports, constants and the reset source, and its truth table over those
+# leaves must equal (!csb_q | !csb_last | !rst_sync_n) & !scan_mode. A flop
+# leaf stands for the flop's state, so Q and Q_N of one flop are one leaf.
+CONE_CELLS = 64
+CONE_LEAVES = 10
+TERMS = ("csb_q", "csb_last", "rst_sync_n")
+
+
+@functools.lru_cache(maxsize=None)
+def evaluate_once(function, items):
+    return evaluate(function, dict(items))
+
+
+def function_inputs(cell, pin):
+    attributes = cell["pins"][pin]["attributes"]
+    function = attributes.get("function")
+    if not function or "three_state" in attributes or cell["sequential"]:
+        return None
+    names = {token for token in FUNCTION_TOKEN.findall(function) if token[0].isalpha() or token[0] == "_"}
+    return sorted(names) if names <= set(pins_of(cell, "input")) else None
+
+
+def enable_cone(bit, netlist, cells, drivers, reset_source):
+    """nets of the cone by their root, its leaves, and a problem if it cannot be read"""
+    nets = {}
+    leaves = {}
+    pending = [bit]
+    count = 0
+    while pending:
+        bit = pending.pop()
+        root = drivers.find(bit)
+        if root in nets:
+            continue
+        sources = drivers.of(bit)
+        if not sources:
+            return None, None, f"net {bit_name(bit)} is undriven"
+        if len(sources) > 1:
+            return None, None, f"net {bit_name(bit)} has {len(sources)} drivers"
+        source = sources[0]
+        if source[0] == "const":
+            if source[1] not in ("0", "1"):
+                return None, None, f"net {bit_name(bit)} is tied to an unknown value"
+            nets[root] = ("constant", source[1] == "1")
+            continue
+        if source[0] == "port":
+            key = ("port", source[1])
+            leaves[key] = f"port {source[1]}"
+            nets[root] = ("leaf", key, 0)
+            continue
+
+        _, name, pin = source
+        master, connections = netlist.instances[name]
+        cell = cells[master]
+        kind = cell_kind(cell)
+        if name == reset_source:
+            key = ("reset", name, pin)
+            leaves[key] = f"reset source {name}"
+            nets[root] = ("leaf", key, 0)
+        elif kind == "tie":
+            nets[root] = ("constant", cell["pins"][pin]["attributes"]["function"] == "1")
+        elif kind == "flop":
+            inversion = output_inversions(cell, pin)
+            if inversion is None:
+                return None, None, f"reaches {name}/{pin} ({master}), which is not the flop's state"
+            key = ("flop", name)
+            leaves[key] = f"flop {name} ({master})"
+            nets[root] = ("leaf", key, inversion)
+        else:
+            inputs = function_inputs(cell, pin)
+            if inputs is None:
+                return None, None, f"reaches {name}/{pin} ({master}), which has no combinational function"
+            count += 1
+            if count > CONE_CELLS:
+                return None, None, f"has more than {CONE_CELLS} cells"
+            wires = {}
+            for input_pin in inputs:
+                bits = connections.get(input_pin, [])
+                if len(bits) != 1:
+                    return None, None, f"reaches {name}/{input_pin}, which is not connected"
+                wires[input_pin] = drivers.find(bits[0])
+                pending.append(bits[0])
+            nets[root] = ("cell", cell["pins"][pin]["attributes"]["function"], wires)
+    if len(leaves) > CONE_LEAVES:
+        return None, None, f"has {len(leaves)} leaves, more than {CONE_LEAVES}"
+    return nets, leaves, None
+
+
+def cone_order(start, nets):
+    """roots with every cell after its inputs, or None on a loop"""
+    order = []
+    marks = {}
+
+    def visit(root):
+        if marks.get(root) == "done":
+            return True
+        if marks.get(root) == "open":
+            return False
+        marks[root] = "open"
+        entry = nets[root]
+        if entry[0] == "cell" and not all(visit(wire) for wire in entry[2].values()):
+            return False
+        marks[root] = "done"
+        order.append(root)
+        return True
+
+    return order if visit(start) else None
+
+
+def cone_table(start, nets, keys):
+    order = cone_order(start, nets)
+    if order is None:
+        return None
+    table = []
+    for number in range(1 << len(keys)):
+        states = {key: bool(number >> index & 1) for index, key in enumerate(keys)}
+        values = {}
+        for root in order:
+            entry = nets[root]
+            if entry[0] == "constant":
+                values[root] = entry[1]
+            elif entry[0] == "leaf":
+                values[root] = states[entry[1]] != bool(entry[2])
+            else:
+                items = tuple(sorted((pin, values[wire]) for pin, wire in entry[2].items()))
+                values[root] = evaluate_once(entry[1], items)
+        table.append(values[start])
+    return table
+
+
+def last_select_note(name, select, netlist, cells, drivers):
+    """why flop name cannot hold csb0 of the edge before, or None"""
+    cell = cells[netlist.instances[name][0]]
+    controls = asynchronous_controls(cell)
+    if controls:
+        return f"flop {name} has asynchronous {' and '.join(controls)}"
+    data_pin = flop_data_pin(cell)
+    data = trace_pin(name, data_pin, netlist, cells, drivers) if data_pin else None
+    if data is None:
+        return f"flop {name} has no connected data input"
+    if data["source"] != "flop" or data["instance"] != select or flop_inversions(data, cells) is None:
+        return f"flop {name} takes {describe(data)}"
+    return None
+
+
+def judge_enable_function(where, gate, pin, select_result, netlist, cells, drivers, scan_port, deselect):
+    gate_pin = f"{gate}/{pin}"
+    bit = netlist.instances[gate][1][pin][0]
+    nets, leaves, problem = enable_cone(bit, netlist, cells, drivers, deselect["source"])
+    if problem:
+        return [f"{where} enable {gate_pin} cone {problem}"]
+    start = drivers.find(bit)
+    keys = list(leaves)
+    table = cone_table(start, nets, keys)
+    if table is None:
+        return [f"{where} enable {gate_pin} cone holds a combinational loop"]
+    matters = {key for index, key in enumerate(keys)
+               if any(table[number] != table[number ^ (1 << index)] for number in range(len(table)))}
+    seen = "leaves " + ", ".join(leaves[key] for key in keys)
+
+    # Terms, each as its leaf and the inversion from leaf to term
+    faults = []
+    roles = {}
+    notes = {}
+    if ("port", scan_port) in leaves:
+        roles[scan_port] = (("port", scan_port), 0)
+    else:
+        faults.append(f"{where} enable {gate_pin} does not take the {scan_port} port, {seen}")
+
+    select_inversion = flop_inversions(select_result, cells) if select_result is not None \
+        and select_result["source"] == "flop" else None
+    if select_inversion is None:
+        faults.append(f"{where} enable {gate_pin} has no csb0 flop to take, {seen}")
+    else:
+        select = select_result["instance"]
+        if ("flop", select) in leaves:
+            roles["csb_q"] = (("flop", select), select_inversion % 2)
+        else:
+            faults.append(f"{where} enable {gate_pin} does not take flop {select} of csb0, {seen}")
+
+        lasts = {}
+        for key in keys:
+            if key[0] != "flop" or key[1] == select:
+                continue
+            note = last_select_note(key[1], select, netlist, cells, drivers)
+            if note:
+                notes[key] = note
+                continue
+            data_pin = flop_data_pin(cells[netlist.instances[key[1]][0]])
+            data = trace_pin(key[1], data_pin, netlist, cells, drivers)
+            lasts[key] = (flop_inversions(data, cells) + select_inversion) % 2
+        chosen = [key for key in lasts if key in matters] or list(lasts)
+        if len(chosen) == 1:
+            roles["csb_last"] = (chosen[0], lasts[chosen[0]])
+        else:
+            taken = f"takes {len(chosen)} flops" if chosen else "does not take a flop"
+            faults.append(f"{where} enable {gate_pin} {taken} without asynchronous controls fed by flop {select} "
+                          "of csb0, " + ", ".join([seen] + [notes[key] for key in keys if key in notes]))
+
+    resets = [key for key in keys if key[0] == "reset"]
+    if len(resets) == 1:
+        roles["rst_sync_n"] = (resets[0], 0)
+        faults += [f"{where} enable {gate_pin} reset source {problem}" for problem in deselect["problems"]]
+    elif resets:
+        faults.append(f"{where} enable {gate_pin} takes {len(resets)} outputs of reset source {deselect['source']}")
+    else:
+        faults.append(f"{where} enable {gate_pin} does not take reset source {deselect['source']}, {seen}")
+
+    # Leaves that are no term
+    taken = {key for key, _ in roles.values()}
+    others = [key for key in keys if key in matters and key not in taken]
+    for key in others:
+        note = f", {notes[key]}" if key in notes else ""
+        faults.append(f"{where} enable {gate_pin} depends on {leaves[key]}, which is none of csb_q, csb_last, "
+                      f"rst_sync_n and {scan_port}{note}")
+    if others:
+        return faults
+
+    # Truth table against the terms
+    def terms_of(number):
+        return {term: bool(number >> keys.index(key) & 1) != bool(inversion)
+                for term, (key, inversion) in roles.items()}
+
+    def example(number):
+        values = terms_of(number)
+        return ", ".join(f"{term} {int(values[term])}" for term in TERMS + (scan_port,) if term in values)
+
+    def first_miss(condition, wanted):
+        for number, value in enumerate(table):
+            if condition(terms_of(number)) and value != wanted:
+                return number
+        return None
+
+    checks = []
+    if scan_port in roles:
+        checks.append((f"is not closed by {scan_port} high", lambda values: values[scan_port], False))
+    present = [term for term in TERMS if term in roles]
+    for term in present:
+        checks.append((f"does not open for {term} low",
+                       lambda values, term=term: not values.get(scan_port) and not values[term], True))
+    if present:
+        listed = " and ".join([", ".join(present[:-1]), present[-1]] if len(present) > 1 else present)
+        checks.append((f"opens with {listed} high",
+                       lambda values: not values.get(scan_port) and all(values[term] for term in present), False))
+    for text, condition, wanted in checks:
+        number = first_miss(condition, wanted)
+        if number is not None:
+            faults.append(f"{where} enable {gate_pin} {text}, at {example(number)}")
+    return faults
+
+
 def describe(result):
     source = result["source"]
     if source == "flop":
@@ -851,6 +1108,8 @@ def main():
     parser.add_argument("--scan-mode", default="scan_mode", help="port that must close the memory clock gates")
     parser.add_argument("--deselect", action="store_true",
                         help="with --gated-clock, the enable also takes csb0 of the edge before and the core reset")
+    parser.add_argument("--deselect-function", action="store_true",
+                        help="as --deselect, with the enable checked by its function over any cone of cells")
     parser.add_argument("--reset-source",
                         help="bypass multiplexer of the core reset synchronizer (default u_reset_core.u_bypass_sync)")
     parser.add_argument("--reset-port", help="reset pin that the bypass multiplexer passes in scan mode "
@@ -858,8 +1117,12 @@ def main():
     args = parser.parse_args()
     if args.deselect and not args.gated_clock:
         parser.error("--deselect changes the clock gate's enable and needs --gated-clock")
-    if not args.deselect and (args.reset_source or args.reset_port):
-        parser.error("--reset-source and --reset-port need --deselect")
+    if args.deselect_function and not args.gated_clock:
+        parser.error("--deselect-function changes the clock gate's enable and needs --gated-clock")
+    if args.deselect and args.deselect_function:
+        parser.error("--deselect and --deselect-function exclude each other")
+    if not (args.deselect or args.deselect_function) and (args.reset_source or args.reset_port):
+        parser.error("--reset-source and --reset-port need --deselect or --deselect-function")
 
     try:
         cells = {}
@@ -887,9 +1150,9 @@ def main():
             raise CheckError(f"{args.netlist} holds {len(memories)} memories, not {args.expect}")
 
         deselect = None
-        if args.deselect:
+        if args.deselect or args.deselect_function:
             source = find_instance(netlist, args.reset_source or "u_reset_core.u_bypass_sync")
-            deselect = {"source": source,
+            deselect = {"source": source, "function": args.deselect_function,
                         "problems": judge_reset_source(source, netlist, cells, drivers, args.scan_mode,
                                                        args.reset_port or "rst_core_n")}
 

@@ -454,3 +454,24 @@ The top level must take these points into account when it reads the views:
   other than 0 ns and loads other than 10 fF are not compared.
 * Flat timing of ``kgeo.v`` needs the kit's typical views of the three
   memories as well.
+
+The 90 MHz grade (release 2.0, in progress)
+-------------------------------------------
+
+A 90 MHz grade of the block, ``kgeo_90``, is being built for cameras with
+higher event rates (4.5 M events/s with ``clk_core`` at 11.111 ns). It has
+the function, ports, pin order, register map, reset and scan orders of
+release 1.2. Three things differ for the processor:
+
+* Its latency is one cycle longer, 101 cycles measured and at most 102 by
+  the specification's table.
+* It does not fit the released place. Its first full pass needs 48.60% of
+  the released core, against at most 47%, so its outline is a 2:1 core of
+  2,518.96 x 1,259.36 um in a die of 2,539.20 x 1,281.12 um, 44.16 um wider
+  and 21.76 um taller than a 1.x copy, with the same pins on the same edges
+  in the same order. The processor's floorplan must make room for that if
+  it takes the grade.
+* Its power on the workload is about 75.5 mW, against 70.4 mW, and its
+  static drop 4.68 mV, both estimates as for the other releases.
+
+No hand-off views of the grade exist yet. They follow with release 2.0.

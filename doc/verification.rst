@@ -498,3 +498,91 @@ These are not covered, and stand as listed weaknesses:
 * Checks of the unit bench that were never seen to fail: added edges
   against runs, an edge passed by a stale ``csb_last``, the missing access
   on the last edge before the entry, and a read that is never compared.
+
+The 90 MHz grade (release 2.0)
+------------------------------
+
+The grade carries the 1.2 function with three RTL changes, so its
+verification reuses the 1.2 benches and adds one for the lane's new
+multiply-accumulate. Figures are from the grade's first full pass (record
+Grade 06).
+
+===========================================  ================================
+check                                        result on the grade
+===========================================  ================================
+locked testbench, RTL (sign-off bench)       14 of 14, 20.00 cycles per
+                                             event, 101 cycles
+locked testbench, synthesized and routed     20 of 20
+netlists (sign-off gatesim)
+coverage                                     99.4% lines, 98.8% branches
+mutants                                      29 of 30, and 17 of 20 in
+                                             control logic
+multiply-accumulate unit bench, seeds 1-5    pass, about 111,000 checks a seed
+memory deselect unit bench, seeds 1-5        pass on the grade's RTL
+faults (sign-off)                            10 of 10 caught
+tables through a scan test, routed netlist   SCAN TABLES PASS
+four-state reset, scan shift, memory         pass (the enable proved by its
+drivers                                      function, ``--deselect-function``)
+===========================================  ================================
+
+Multiply-accumulate unit bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/unit/lane_mac_tb.sv`` drives ``kgeo_lane_mac`` with the kit's cell
+models and checks every writeback and every accumulator value against a
+result formed with the reference model's own functions (``sext48``,
+``asr``, ``sat24``). It was written from the module's interface, by another
+author than the RTL. Its cases are random operands over the full range,
+every pairing of 0x7FFFFF, 0x800000, 0, 1 and -1 (with -2**23 * -2**23),
+subtraction, preloaded 48-bit terms near the wrap, accumulate chains,
+dependent products two cycles apart, products every cycle, idle cycles in
+which the inputs change, and the shifts 21, 22, 24 and code 3 with
+saturation. ``make grade90-lane-mac-bench`` runs seeds 1 to 5.
+
+=================================  =========================================
+fault (``tests/faults``)           what the bench reports, seed 1
+=================================  =========================================
+``lane_mac_dropped_carry``         ``random: writeback -4828934, expected
+                                   -4829446``
+``lane_mac_misplaced_digit_one``   ``random: writeback -6135627, expected
+                                   -6135628``
+``lane_mac_subtract_carry_in``     ``random: acc -10128082152444, expected
+                                   -10128082152443``
+``lane_mac_top_carry``             ``random: writeback -3320793, expected
+                                   5067815``
+=================================  =========================================
+
+Each fails at all five seeds, and each is a ``[[fault]]`` of
+``signoff/kgeo_90.toml``, as are the six memory deselect faults on the
+grade's RTL copy.
+
+Other checks
+~~~~~~~~~~~~
+
+The memory-driver check gained ``--deselect-function``, because synthesis
+builds the 1.2 enable from its own cells rather than the ECO's one
+``a31oi_2``. It traces the enable back to flops, ports and the reset source
+and compares its truth table with the specified function. Thirteen faulty
+enables, a reset bypass on the wrong select and the 1.1 layout fail it. The
+clock path from a gate to its memory may now hold an even number of
+inverters, as the grade's tree builds it. The clock report checks the
+tree's non-default rule with ``scripts/clock_ndr.py``, whose four bad DEFs
+fail it.
+
+These are not covered, and stand as listed weaknesses:
+
+* No equivalence run by the project's own prover compares the balanced
+  lane or the split CORDIC angles with the 1.2 units. The sign-off command's
+  equiv and rtl checks compare the grade's netlists with the grade's RTL,
+  and the reference model, through the locked testbench, compares results.
+  The split angle sum was compared with the old one for all 2**22 turn
+  patterns in the CORDIC's author's own simulation, which is not committed.
+* The multiply-accumulate bench cannot show saturation at a shift of 24,
+  which no 48-bit sum reaches. The carry-in fault is seen only by the
+  accumulator compare.
+* Four mutants survive on the grade's RTL, the four listed above: the
+  register port's ``running`` never reset (numbered 4 in this draw), the
+  lane's ``|running`` stuck at 1 in ``control_enable`` (105, now
+  ``kgeo_solver_lane.sv:366``), 106 and 108. None is in a changed unit's new
+  logic, and their reasons stand. The grade's run was not simulated beside
+  them with every output compared, as the first release's was.

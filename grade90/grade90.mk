@@ -60,10 +60,10 @@ $(GRADE_KIT_VIEW): $(GRADE_STAMP_DIR)/kit.sha
 		--out $(GRADE_KIT_DIR)
 
 # Layout stages
-# The floorplan, scan swap and grid stages are the frozen design's scripts,
-# run unchanged on the updated kit, so that the outline, pins and their
-# order, the memories' places and the grid are those of the released
-# outline. The later stages are the grade's own.
+# Every stage is the frozen design's script, run unchanged on the updated
+# kit, so that the outline, pins and their order, the memories' places and
+# the grid are those of the released outline. The grade adds only a DEF of
+# the tree stage for the clock report.
 GRADE_ENV := PLATFORM_DIR=$(GRADE_PLATFORM_DIR) PDK_ROOT=$(GRADE_PDK_ROOT) KIT_DIR=$(KIT_DIR) \
 	RESULTS_DIR=$(GRADE_FLOW_DIR) REPORTS_DIR=$(GRADE_REPORT_DIR) FLOW_THREADS=$(FLOW_THREADS) \
 	NETLIST=$(GRADE_SYNTH_NETLIST) SDC_FILE=$(GRADE_SDC) PIN_ORDER=$(PIN_ORDER)
@@ -123,10 +123,13 @@ grade90-route: $(GRADE_FLOW_DIR)/6_route.odb
 grade90-finish: $(GRADE_FLOW_DIR)/7_final.def
 grade90-gds: $(GRADE_FLOW_DIR)/kgeo.gds
 
-$(GRADE_STAMP_DIR)/cts.sha: $(GRADE_FLOW_DIR)/4_place.odb $(GRADE_COMMON) grade90/flow/cts.tcl FORCE
+$(GRADE_STAMP_DIR)/cts.sha: $(GRADE_FLOW_DIR)/4_place.odb $(GRADE_COMMON) flow/cts.tcl FORCE
 	$(stamp)
-$(GRADE_FLOW_DIR)/5_cts.odb $(GRADE_FLOW_DIR)/5_cts.def &: $(GRADE_STAMP_DIR)/cts.sha
-	$(call run_grade_stage,grade90/flow/cts.tcl,cts)
+$(GRADE_FLOW_DIR)/5_cts.odb: $(GRADE_STAMP_DIR)/cts.sha
+	$(call run_grade_stage,flow/cts.tcl,cts)
+
+$(GRADE_FLOW_DIR)/5_cts.def: $(GRADE_FLOW_DIR)/5_cts.odb grade90/flow/cts_def.tcl
+	$(call run_grade_stage,grade90/flow/cts_def.tcl,cts_def)
 
 GRADE_ROUTED_VIEWS := $(addprefix $(GRADE_FLOW_DIR)/,6_route.odb 6_route_slow.spef 6_route_fast.spef)
 

@@ -40,3 +40,12 @@ deselect_01b_gate_leaf_signoff,signoff,0.370,0.000,0.107,,0,600620,deselect_01_r
 deselect_01c_compact_leaf_finish,deselect_finish,0.101,0.000,0.123,,0,,deselect_01_registers_on_compact_leaves
 deselect_01d_signoff,signoff,0.378,0.000,0.124,,0,599800,deselect_01_registers_on_compact_leaves
 signoff_06_release_deselect,release,0.378,0.000,0.124,,0,599800,signoff_06_release_1_2
+grade_02a_1_2_rtl_place,place,0.411,0.000,0.180,,,594245,grade_02_synthesis_at_new_period
+grade_02b_1_2_rtl_finish,finish,-0.034,-0.071,0.107,0,0,643944,grade_02_synthesis_at_new_period
+grade_05a_lanes_result_place,place,0.589,0.000,0.237,,,590133,grade_05_trial_placement
+grade_05b_rule_every_clock_net,finish,-0.405,-6.858,0.113,0,0,,grade_05_trial_placement
+grade_05c_rule_every_level,finish,-0.385,-5.625,0.105,0,0,,grade_05_trial_placement
+grade_05d_rule_tree_levels,finish,-0.076,-0.540,,0,0,,grade_05_trial_placement
+grade_05e_frozen_rtl_place,place,0.706,0.000,0.240,,,573392,grade_05_trial_placement
+grade_06a_first_pass_finish,finish,0.119,0.000,0.100,0,0,643614,grade_06_first_full_pass
+grade_06c_derived_outline_finish,finish,0.185,0.000,0.112,0,0,642818,grade_06_first_full_pass

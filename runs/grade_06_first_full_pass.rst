@@ -6,8 +6,11 @@ The grade's frozen RTL (the 1.2 RTL with ``10_solver_lane``,
 in the released outline (``make grade90-gds``) and signed off whole
 (``signoff run signoff/kgeo_90.toml``, then once more with ``--record`` on
 the same layout to write the grade's rows of ``runs/signoff.csv``). The
-figures below are those of the ``--record`` run. The layout's inputs are
-those of commit 3a163b4, and no later commit changes them.
+figures below are those of the ``--record`` run. The layout was built from
+the files of commit 3a163b4. Commit 1e4d329 runs the tree stage with the
+frozen script and writes the tree's DEF in a stage of its own; rebuilt
+there, the tree database, the final DEF and the GDS came out byte-identical,
+so the figures stand for 1e4d329.
 
 .. image:: grade_06_first_full_pass.png
    :width: 600

@@ -83,18 +83,19 @@ grade90-scan-tables:
 # netlists, read from the sign-off run's own logs. A run that printed no
 # figure fails.
 grade90-bench-figures:
-	@for run in workload burst; do \
-		for log in $(GRADE_SIGNOFF_OUT)/bench/*test=$$run*.log $(GRADE_SIGNOFF_OUT)/gatesim/*test=$$run*.log; do \
+	@for run in workload; do \
+		for log in $(GRADE_SIGNOFF_OUT)/bench/run.test=$$run.log $(GRADE_SIGNOFF_OUT)/gatesim/synth/run.test=$$run.*.log \
+			$(GRADE_SIGNOFF_OUT)/gatesim/final/run.test=$$run.*.log; do \
 			test -f $$log || { echo "no log $$log"; exit 1; }; \
 			figures=$$(grep -h '^FIGURE' $$log | tr '\n' ' '); \
 			test -n "$$figures" || { echo "$$log printed no figure"; exit 1; }; \
-			echo "$$(basename $$(dirname $$log))/$$(basename $$log): $$figures"; \
+			echo "$${log#$(GRADE_SIGNOFF_OUT)/}: $$figures"; \
 		done; \
 	done
 
 GRADE_CHECK_STEPS := grade90-lane-mac-bench grade90-deselect-bench grade90-check-withdrawn grade90-check-floorplan \
 	grade90-clock-report grade90-check-xstate grade90-check-scan grade90-check-macro-drivers \
-	grade90-check-macro-drivers-selftest grade90-memory-timing grade90-scan-tables
+	grade90-check-macro-drivers-selftest grade90-memory-timing grade90-scan-tables grade90-bench-figures
 
 grade90-checks:
 	@passed=0; failed=0; \

@@ -48,4 +48,5 @@ grade_05c_rule_every_level,finish,-0.385,-5.625,0.105,0,0,,grade_05_trial_placem
 grade_05d_rule_tree_levels,finish,-0.076,-0.540,,0,0,,grade_05_trial_placement
 grade_05e_frozen_rtl_place,place,0.706,0.000,0.240,,,573392,grade_05_trial_placement
 grade_06a_first_pass_finish,finish,0.119,0.000,0.100,0,0,643614,grade_06_first_full_pass
+grade_06b_signoff,signoff,0.133,0.000,0.105,,0,623213,grade_06_first_full_pass
 grade_06c_derived_outline_finish,finish,0.185,0.000,0.112,0,0,642818,grade_06_first_full_pass

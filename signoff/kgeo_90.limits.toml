@@ -115,3 +115,20 @@ max = 20.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 110
+
+# outline set at the grade's RTL freeze: the released outline gave 48.60%
+# routed, outside 43 to 47%, so a 2:1 core at 45% of the grade's routed
+# area, core 2,518.96 x 1,259.36 um, die 2,539.20 x 1,281.12 um
+[[goal]]
+figure = "die_width_um"
+min = 2539.195
+max = 2539.205
+
+[[goal]]
+figure = "die_height_um"
+min = 1281.115
+max = 1281.125
+
+[[goal]]
+figure = "die_area_um2"
+max = 3253100

@@ -61,13 +61,24 @@ $(GRADE_KIT_VIEW): $(GRADE_STAMP_DIR)/kit.sha
 
 # Layout stages
 # Every stage is the frozen design's script, run unchanged on the updated
-# kit, so that the outline, pins and their order, the memories' places and
-# the grid are those of the released outline. The grade adds only a DEF of
-# the tree stage for the clock report.
+# kit, so that the pins and their order, the memories' rows and the grid
+# are those of the released design. The grade's own outline comes from the
+# specification's outline rule (section Speed grade kgeo_90, Outline): a
+# 2:1 core at 45% of the grade's routed area, 2,518.96 x 1,259.36 um (5,476
+# sites by 463 rows), which the frozen floorplan script takes from
+# CORE_WIDTH and CORE_HEIGHT and places 10 um inside a die of 2,539.20 x
+# 1,281.12 um. The stages from placement on run through
+# grade90/flow/stage.tcl, which frees scan_mode during electrical repair
+# and reports (the reason is given there). The grade adds a DEF of the tree
+# stage for the clock report.
+GRADE_CORE_WIDTH := 2518.96
+GRADE_CORE_HEIGHT := 1259.36
 GRADE_ENV := PLATFORM_DIR=$(GRADE_PLATFORM_DIR) PDK_ROOT=$(GRADE_PDK_ROOT) KIT_DIR=$(KIT_DIR) \
 	RESULTS_DIR=$(GRADE_FLOW_DIR) REPORTS_DIR=$(GRADE_REPORT_DIR) FLOW_THREADS=$(FLOW_THREADS) \
-	NETLIST=$(GRADE_SYNTH_NETLIST) SDC_FILE=$(GRADE_SDC) PIN_ORDER=$(PIN_ORDER)
+	NETLIST=$(GRADE_SYNTH_NETLIST) SDC_FILE=$(GRADE_SDC) PIN_ORDER=$(PIN_ORDER) \
+	CORE_WIDTH=$(GRADE_CORE_WIDTH) CORE_HEIGHT=$(GRADE_CORE_HEIGHT)
 GRADE_COMMON := flow/setup.tcl $(GRADE_SDC_FILES) $(KIT_FILES) $(GRADE_KIT_VIEW)
+GRADE_STAGE := grade90/flow/stage.tcl
 
 define run_grade_stage
 	@mkdir -p $(GRADE_LOG_DIR) $(GRADE_REPORT_DIR)
@@ -76,13 +87,24 @@ define run_grade_stage
 		|| { tail -n 30 $(GRADE_LOG_DIR)/$(2).log; echo "stage $(2) failed, see $(GRADE_LOG_DIR)/$(2).log"; exit 1; }
 endef
 
+# A frozen stage script with scan_mode free during electrical repair
+define run_grade_repair_stage
+	@mkdir -p $(GRADE_LOG_DIR) $(GRADE_REPORT_DIR)
+	@echo "grade stage $(2)"
+	@$(GRADE_ENV) STAGE_SCRIPT=$(1) $(LAYOUT_RUN) $(GRADE_STAGE) > $(GRADE_LOG_DIR)/$(2).log 2>&1 \
+		|| { tail -n 30 $(GRADE_LOG_DIR)/$(2).log; echo "stage $(2) failed, see $(GRADE_LOG_DIR)/$(2).log"; exit 1; }
+endef
+
 grade90-floorplan: $(GRADE_FLOW_DIR)/1_floorplan.odb
 grade90-scan: $(GRADE_FLOW_DIR)/2_scan.odb
 grade90-pdn: $(GRADE_FLOW_DIR)/3_pdn.odb
 grade90-place: $(GRADE_FLOW_DIR)/4_place.odb
 
+# The floorplan's stamp holds the outline too, which only this file gives.
 $(GRADE_STAMP_DIR)/floorplan.sha: $(GRADE_SYNTH_NETLIST) $(GRADE_COMMON) flow/floorplan.tcl $(PIN_ORDER) FORCE
-	$(stamp)
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(filter-out FORCE,$^); echo "core $(GRADE_CORE_WIDTH) x $(GRADE_CORE_HEIGHT) um"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(GRADE_FLOW_DIR)/1_floorplan.odb: $(GRADE_STAMP_DIR)/floorplan.sha
 	$(call run_grade_stage,flow/floorplan.tcl,floorplan)
 
@@ -96,11 +118,11 @@ $(GRADE_STAMP_DIR)/pdn.sha: $(GRADE_FLOW_DIR)/2_scan.odb $(GRADE_COMMON) flow/pd
 $(GRADE_FLOW_DIR)/3_pdn.odb: $(GRADE_STAMP_DIR)/pdn.sha
 	$(call run_grade_stage,flow/pdn.tcl,pdn)
 
-$(GRADE_STAMP_DIR)/place.sha: $(GRADE_FLOW_DIR)/3_pdn.odb $(GRADE_COMMON) flow/place.tcl flow/scan_stitch.tcl FORCE
+$(GRADE_STAMP_DIR)/place.sha: $(GRADE_FLOW_DIR)/3_pdn.odb $(GRADE_COMMON) flow/place.tcl flow/scan_stitch.tcl $(GRADE_STAGE) FORCE
 	$(stamp)
 $(GRADE_FLOW_DIR)/4_place.odb $(GRADE_FLOW_DIR)/kgeo_placed.def $(GRADE_FLOW_DIR)/kgeo_placed.v \
 	$(GRADE_REPORT_DIR)/scan_chains.rpt &: $(GRADE_STAMP_DIR)/place.sha
-	$(call run_grade_stage,flow/place.tcl,place)
+	$(call run_grade_repair_stage,flow/place.tcl,place)
 
 # Sign-off of the placed design: constraints and taps before routing
 grade90-signoff-early: $(GRADE_FLOW_DIR)/kgeo_placed.def $(GRADE_RTL_FILES)
@@ -123,28 +145,28 @@ grade90-route: $(GRADE_FLOW_DIR)/6_route.odb
 grade90-finish: $(GRADE_FLOW_DIR)/7_final.def
 grade90-gds: $(GRADE_FLOW_DIR)/kgeo.gds
 
-$(GRADE_STAMP_DIR)/cts.sha: $(GRADE_FLOW_DIR)/4_place.odb $(GRADE_COMMON) flow/cts.tcl FORCE
+$(GRADE_STAMP_DIR)/cts.sha: $(GRADE_FLOW_DIR)/4_place.odb $(GRADE_COMMON) flow/cts.tcl $(GRADE_STAGE) FORCE
 	$(stamp)
 $(GRADE_FLOW_DIR)/5_cts.odb: $(GRADE_STAMP_DIR)/cts.sha
-	$(call run_grade_stage,flow/cts.tcl,cts)
+	$(call run_grade_repair_stage,flow/cts.tcl,cts)
 
 $(GRADE_FLOW_DIR)/5_cts.def: $(GRADE_FLOW_DIR)/5_cts.odb grade90/flow/cts_def.tcl
 	$(call run_grade_stage,grade90/flow/cts_def.tcl,cts_def)
 
 GRADE_ROUTED_VIEWS := $(addprefix $(GRADE_FLOW_DIR)/,6_route.odb 6_route_slow.spef 6_route_fast.spef)
 
-$(GRADE_STAMP_DIR)/route.sha: $(GRADE_FLOW_DIR)/5_cts.odb $(GRADE_COMMON) flow/route.tcl FORCE
+$(GRADE_STAMP_DIR)/route.sha: $(GRADE_FLOW_DIR)/5_cts.odb $(GRADE_COMMON) flow/route.tcl $(GRADE_STAGE) FORCE
 	$(stamp)
 $(GRADE_ROUTED_VIEWS) &: $(GRADE_STAMP_DIR)/route.sha
-	$(call run_grade_stage,flow/route.tcl,route)
+	$(call run_grade_repair_stage,flow/route.tcl,route)
 
 GRADE_FINAL_VIEWS := $(addprefix $(GRADE_FLOW_DIR)/,7_final.odb 7_final.def 7_final.v \
 	kgeo_slow.spef kgeo_typical.spef kgeo_fast.spef)
 
-$(GRADE_STAMP_DIR)/finish.sha: $(GRADE_ROUTED_VIEWS) $(GRADE_COMMON) flow/finish.tcl FORCE
+$(GRADE_STAMP_DIR)/finish.sha: $(GRADE_ROUTED_VIEWS) $(GRADE_COMMON) flow/finish.tcl $(GRADE_STAGE) FORCE
 	$(stamp)
 $(GRADE_FINAL_VIEWS) &: $(GRADE_STAMP_DIR)/finish.sha
-	$(call run_grade_stage,flow/finish.tcl,finish)
+	$(call run_grade_repair_stage,flow/finish.tcl,finish)
 
 GRADE_LEF_FILES := $(ECO_KIT_DIR)/lef/sky130_fd_sc_hd.tlef $(ECO_KIT_DIR)/lef/sky130_fd_sc_hd_merged.lef \
 	$(foreach m,$(SRAM_MASTERS),$(KIT_DIR)/$(m).lef)
@@ -183,3 +205,26 @@ $(GRADE_FLOW_DIR)/kgeo_90_routed.png: $(GRADE_FLOW_DIR)/7_final.def scripts/layo
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(GRADE_LEF_FILES)" DEF_FILE=$< IMAGE_FILE=$@ \
 		openroad -exit -no_splash scripts/layout_image.tcl > $(GRADE_LOG_DIR)/image.log 2>&1 \
 		|| { tail -n 20 $(GRADE_LOG_DIR)/image.log; exit 1; }
+
+# Ten worst slews, by sign-off's timer on its own layout and parasitics, and
+# by the layout's timer on the flow's final database as the repair stages
+# see it (scan_mode free) and as the functional SDC alone gives it
+GRADE_SLEW_DIR := $(GRADE_DIR)/analysis
+GRADE_SLEW_ENV = CELL_LIB=$(ECO_KIT_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib MEMORY_LIBS="$(HANDOFF_MEMORY_LIBS)" \
+	SDC_FILE=$(GRADE_SDC)
+
+.PHONY: grade90-slew-table
+grade90-slew-table: $(GRADE_FINAL_VIEWS) grade90/slew_table.tcl
+	@mkdir -p $(GRADE_SLEW_DIR)
+	test -f $(BUILD_DIR)/signoff/kgeo_90/layout/final.odb || { echo "no sign-off layout of the grade"; exit 1; }
+	$(GRADE_SLEW_ENV) INPUT_DB=$(BUILD_DIR)/signoff/kgeo_90/layout/final.odb \
+		SPEF_FILE=$(BUILD_DIR)/signoff/kgeo_90/parasitics/ss_100C_1v60.spef REPORT_FILE=$(GRADE_SLEW_DIR)/slew_signoff.txt \
+		openroad -no_init -no_splash -exit grade90/slew_table.tcl > $(GRADE_SLEW_DIR)/slew_signoff.log 2>&1 \
+		|| { tail -n 20 $(GRADE_SLEW_DIR)/slew_signoff.log; exit 1; }
+	$(GRADE_SLEW_ENV) INPUT_DB=$(GRADE_FLOW_DIR)/7_final.odb SPEF_FILE=$(GRADE_FLOW_DIR)/kgeo_slow.spef FREE_SCAN_MODE=1 \
+		REPORT_FILE=$(GRADE_SLEW_DIR)/slew_flow.txt $(LAYOUT_RUN) grade90/slew_table.tcl > $(GRADE_SLEW_DIR)/slew_flow.log 2>&1 \
+		|| { tail -n 20 $(GRADE_SLEW_DIR)/slew_flow.log; exit 1; }
+	$(GRADE_SLEW_ENV) INPUT_DB=$(GRADE_FLOW_DIR)/7_final.odb SPEF_FILE=$(GRADE_FLOW_DIR)/kgeo_slow.spef FREE_SCAN_MODE=0 \
+		REPORT_FILE=$(GRADE_SLEW_DIR)/slew_flow_held.txt $(LAYOUT_RUN) grade90/slew_table.tcl > $(GRADE_SLEW_DIR)/slew_flow_held.log 2>&1 \
+		|| { tail -n 20 $(GRADE_SLEW_DIR)/slew_flow_held.log; exit 1; }
+	@for view in signoff flow flow_held; do echo "== $$view"; cat $(GRADE_SLEW_DIR)/slew_$$view.txt; done

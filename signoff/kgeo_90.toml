@@ -85,58 +85,58 @@ reason = "scan flops are swapped in after the floorplan and the eight chains are
 # Power
 # The met5 straps are the block's supply pins, fed at both ends as the
 # processor's ring will feed them. The points are the west and east ends of
-# every strap, read from the routed DEF of the released outline (die 2,495.04 x
-# 1,259.36 um, straps at a 54.4 um pitch), which the grade keeps for its
-# first full pass.
+# every strap that runs across the die, read from the grade's routed DEF in
+# its own outline (die 2,539.20 x 1,281.12 um, straps at a 54.4 um pitch).
 [power]
 sources.VDD = [
-    ["met5", 1.0, 65.28], ["met5", 2494.04, 65.28],
-    ["met5", 1.0, 119.68], ["met5", 2494.04, 119.68],
-    ["met5", 1.0, 174.08], ["met5", 2494.04, 174.08],
-    ["met5", 1.0, 228.48], ["met5", 2494.04, 228.48],
-    ["met5", 1.0, 282.88], ["met5", 2494.04, 282.88],
-    ["met5", 1.0, 337.28], ["met5", 2494.04, 337.28],
-    ["met5", 1.0, 391.68], ["met5", 2494.04, 391.68],
-    ["met5", 1.0, 446.08], ["met5", 2494.04, 446.08],
-    ["met5", 1.0, 500.48], ["met5", 2494.04, 500.48],
-    ["met5", 1.0, 554.88], ["met5", 2494.04, 554.88],
-    ["met5", 1.0, 609.28], ["met5", 2494.04, 609.28],
-    ["met5", 1.0, 663.68], ["met5", 2494.04, 663.68],
-    ["met5", 1.0, 718.08], ["met5", 2494.04, 718.08],
-    ["met5", 1.0, 772.48], ["met5", 2494.04, 772.48],
-    ["met5", 1.0, 826.88], ["met5", 2494.04, 826.88],
-    ["met5", 1.0, 881.28], ["met5", 2494.04, 881.28],
-    ["met5", 1.0, 935.68], ["met5", 2494.04, 935.68],
-    ["met5", 1.0, 990.08], ["met5", 2494.04, 990.08],
-    ["met5", 1.0, 1044.48], ["met5", 2494.04, 1044.48],
-    ["met5", 1.0, 1098.88], ["met5", 2494.04, 1098.88],
-    ["met5", 1.0, 1153.28], ["met5", 2494.04, 1153.28],
-    ["met5", 1.0, 1207.68], ["met5", 2494.04, 1207.68],
+    ["met5", 1.0, 65.28], ["met5", 2538.2, 65.28],
+    ["met5", 1.0, 119.68], ["met5", 2538.2, 119.68],
+    ["met5", 1.0, 174.08], ["met5", 2538.2, 174.08],
+    ["met5", 1.0, 228.48], ["met5", 2538.2, 228.48],
+    ["met5", 1.0, 282.88], ["met5", 2538.2, 282.88],
+    ["met5", 1.0, 337.28], ["met5", 2538.2, 337.28],
+    ["met5", 1.0, 391.68], ["met5", 2538.2, 391.68],
+    ["met5", 1.0, 446.08], ["met5", 2538.2, 446.08],
+    ["met5", 1.0, 500.48], ["met5", 2538.2, 500.48],
+    ["met5", 1.0, 554.88], ["met5", 2538.2, 554.88],
+    ["met5", 1.0, 609.28], ["met5", 2538.2, 609.28],
+    ["met5", 1.0, 663.68], ["met5", 2538.2, 663.68],
+    ["met5", 1.0, 718.08], ["met5", 2538.2, 718.08],
+    ["met5", 1.0, 772.48], ["met5", 2538.2, 772.48],
+    ["met5", 1.0, 826.88], ["met5", 2538.2, 826.88],
+    ["met5", 1.0, 881.28], ["met5", 2538.2, 881.28],
+    ["met5", 1.0, 935.68], ["met5", 2538.2, 935.68],
+    ["met5", 1.0, 990.08], ["met5", 2538.2, 990.08],
+    ["met5", 1.0, 1044.48], ["met5", 2538.2, 1044.48],
+    ["met5", 1.0, 1098.88], ["met5", 2538.2, 1098.88],
+    ["met5", 1.0, 1153.28], ["met5", 2538.2, 1153.28],
+    ["met5", 1.0, 1207.68], ["met5", 2538.2, 1207.68],
+    ["met5", 1.0, 1262.08], ["met5", 2538.2, 1262.08]
 ]
 sources.VSS = [
-    ["met5", 1.0, 38.08], ["met5", 2494.04, 38.08],
-    ["met5", 1.0, 92.48], ["met5", 2494.04, 92.48],
-    ["met5", 1.0, 146.88], ["met5", 2494.04, 146.88],
-    ["met5", 1.0, 201.28], ["met5", 2494.04, 201.28],
-    ["met5", 1.0, 255.68], ["met5", 2494.04, 255.68],
-    ["met5", 1.0, 310.08], ["met5", 2494.04, 310.08],
-    ["met5", 1.0, 364.48], ["met5", 2494.04, 364.48],
-    ["met5", 1.0, 418.88], ["met5", 2494.04, 418.88],
-    ["met5", 1.0, 473.28], ["met5", 2494.04, 473.28],
-    ["met5", 1.0, 527.68], ["met5", 2494.04, 527.68],
-    ["met5", 1.0, 582.08], ["met5", 2494.04, 582.08],
-    ["met5", 1.0, 636.48], ["met5", 2494.04, 636.48],
-    ["met5", 1.0, 690.88], ["met5", 2494.04, 690.88],
-    ["met5", 1.0, 745.28], ["met5", 2494.04, 745.28],
-    ["met5", 1.0, 799.68], ["met5", 2494.04, 799.68],
-    ["met5", 1.0, 854.08], ["met5", 2494.04, 854.08],
-    ["met5", 1.0, 908.48], ["met5", 2494.04, 908.48],
-    ["met5", 1.0, 962.88], ["met5", 2494.04, 962.88],
-    ["met5", 1.0, 1017.28], ["met5", 2494.04, 1017.28],
-    ["met5", 1.0, 1071.68], ["met5", 2494.04, 1071.68],
-    ["met5", 1.0, 1126.08], ["met5", 2494.04, 1126.08],
-    ["met5", 1.0, 1180.48], ["met5", 2494.04, 1180.48],
-    ["met5", 1.0, 1234.88], ["met5", 2494.04, 1234.88],
+    ["met5", 1.0, 38.08], ["met5", 2538.2, 38.08],
+    ["met5", 1.0, 92.48], ["met5", 2538.2, 92.48],
+    ["met5", 1.0, 146.88], ["met5", 2538.2, 146.88],
+    ["met5", 1.0, 201.28], ["met5", 2538.2, 201.28],
+    ["met5", 1.0, 255.68], ["met5", 2538.2, 255.68],
+    ["met5", 1.0, 310.08], ["met5", 2538.2, 310.08],
+    ["met5", 1.0, 364.48], ["met5", 2538.2, 364.48],
+    ["met5", 1.0, 418.88], ["met5", 2538.2, 418.88],
+    ["met5", 1.0, 473.28], ["met5", 2538.2, 473.28],
+    ["met5", 1.0, 527.68], ["met5", 2538.2, 527.68],
+    ["met5", 1.0, 582.08], ["met5", 2538.2, 582.08],
+    ["met5", 1.0, 636.48], ["met5", 2538.2, 636.48],
+    ["met5", 1.0, 690.88], ["met5", 2538.2, 690.88],
+    ["met5", 1.0, 745.28], ["met5", 2538.2, 745.28],
+    ["met5", 1.0, 799.68], ["met5", 2538.2, 799.68],
+    ["met5", 1.0, 854.08], ["met5", 2538.2, 854.08],
+    ["met5", 1.0, 908.48], ["met5", 2538.2, 908.48],
+    ["met5", 1.0, 962.88], ["met5", 2538.2, 962.88],
+    ["met5", 1.0, 1017.28], ["met5", 2538.2, 1017.28],
+    ["met5", 1.0, 1071.68], ["met5", 2538.2, 1071.68],
+    ["met5", 1.0, 1126.08], ["met5", 2538.2, 1126.08],
+    ["met5", 1.0, 1180.48], ["met5", 2538.2, 1180.48],
+    ["met5", 1.0, 1234.88], ["met5", 2538.2, 1234.88]
 ]
 
 # Faults of the memory deselect

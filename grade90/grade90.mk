@@ -87,11 +87,12 @@ define run_grade_stage
 		|| { tail -n 30 $(GRADE_LOG_DIR)/$(2).log; echo "stage $(2) failed, see $(GRADE_LOG_DIR)/$(2).log"; exit 1; }
 endef
 
-# A frozen stage script with scan_mode free during electrical repair
+# A frozen stage script with scan_mode free during electrical repair, and
+# $(3) added to the environment
 define run_grade_repair_stage
 	@mkdir -p $(GRADE_LOG_DIR) $(GRADE_REPORT_DIR)
 	@echo "grade stage $(2)"
-	@$(GRADE_ENV) STAGE_SCRIPT=$(1) $(LAYOUT_RUN) $(GRADE_STAGE) > $(GRADE_LOG_DIR)/$(2).log 2>&1 \
+	@$(GRADE_ENV) $(3) STAGE_SCRIPT=$(1) $(LAYOUT_RUN) $(GRADE_STAGE) > $(GRADE_LOG_DIR)/$(2).log 2>&1 \
 		|| { tail -n 30 $(GRADE_LOG_DIR)/$(2).log; echo "stage $(2) failed, see $(GRADE_LOG_DIR)/$(2).log"; exit 1; }
 endef
 
@@ -163,10 +164,13 @@ $(GRADE_ROUTED_VIEWS) &: $(GRADE_STAMP_DIR)/route.sha
 GRADE_FINAL_VIEWS := $(addprefix $(GRADE_FLOW_DIR)/,7_final.odb 7_final.def 7_final.v \
 	kgeo_slow.spef kgeo_typical.spef kgeo_fast.spef)
 
-$(GRADE_STAMP_DIR)/finish.sha: $(GRADE_ROUTED_VIEWS) $(GRADE_COMMON) flow/finish.tcl $(GRADE_STAGE) FORCE
+# The finish stage routes again the tree's rule nets that left the rule,
+# found against the tree stage's DEF.
+$(GRADE_STAMP_DIR)/finish.sha: $(GRADE_ROUTED_VIEWS) $(GRADE_FLOW_DIR)/5_cts.def $(GRADE_COMMON) flow/finish.tcl \
+		$(GRADE_STAGE) scripts/clock_ndr.py FORCE
 	$(stamp)
 $(GRADE_FINAL_VIEWS) &: $(GRADE_STAMP_DIR)/finish.sha
-	$(call run_grade_repair_stage,flow/finish.tcl,finish)
+	$(call run_grade_repair_stage,flow/finish.tcl,finish,CLOCK_RULE_REFERENCE=$(GRADE_FLOW_DIR)/5_cts.def)
 
 GRADE_LEF_FILES := $(ECO_KIT_DIR)/lef/sky130_fd_sc_hd.tlef $(ECO_KIT_DIR)/lef/sky130_fd_sc_hd_merged.lef \
 	$(foreach m,$(SRAM_MASTERS),$(KIT_DIR)/$(m).lef)

@@ -33,4 +33,61 @@ proc report_check_types {args} {
     free_scan_mode grade_frozen_report_check_types {*}$args
 }
 
+# Clock rule repair in the finish stage
+# In a full route the tree's rule nets give way to the signal nets where
+# the memories' pin wiring crowds met1 to met3, and the router then writes
+# them as taper for up to 24 um (DRT-9919), at u_att_even's south-west
+# corner in the grade's outline. Routed again alone and first, on the
+# routed design, the other wires make way and the rule holds. So before the
+# fill, the rule nets with a run off the rule longer than the clock report
+# allows are found against the tree stage's DEF (CLOCK_RULE_REFERENCE) and
+# routed again, for two rounds at most.
+proc reroute_rule_nets {} {
+    set block [ord::get_db_block]
+    set routed $::env(RESULTS_DIR)/finish_routed.def
+    for {set round 1} {$round <= 3} {incr round} {
+        write_def $routed
+        set failed [catch {exec python3 scripts/clock_ndr.py --lef $::env(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef \
+            --def $routed --compare $::env(CLOCK_RULE_REFERENCE) --require-rule --out $::env(REPORTS_DIR)/clock_rule_round$round.txt} output]
+        set nets {}
+        foreach line [split $output "\n"] {
+            if {[regexp {^FAIL (\S+) off-rule wire of} $line -> net]} {
+                lappend nets $net
+            } elseif {[string match "FAIL *" $line]} {
+                error "clock rule check: $line"
+            }
+        }
+        set nets [lsort -unique $nets]
+        if {!$failed} {
+            puts "clock rule: every rule net keeps its rule after [expr {$round - 1}] rounds"
+            return
+        }
+        if {[llength $nets] == 0} {
+            error "clock rule check failed without naming a net: $output"
+        }
+        if {$round == 3} {
+            puts "clock rule: [join $nets {, }] still off the rule after two rounds, see $::env(REPORTS_DIR)"
+            return
+        }
+        puts "clock rule round $round: routing again [join $nets {, }]"
+        foreach name $nets {
+            set wire [[$block findNet $name] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        global_route -start_incremental
+        global_route -end_incremental
+        detailed_route -droute_end_iter 64 -verbose 1 -first_nets $nets
+    }
+}
+
+if {[info exists ::env(CLOCK_RULE_REFERENCE)]} {
+    rename filler_placement grade_frozen_filler_placement
+    proc filler_placement {args} {
+        reroute_rule_nets
+        grade_frozen_filler_placement {*}$args
+    }
+}
+
 source $::env(STAGE_SCRIPT)

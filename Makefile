@@ -105,6 +105,7 @@ include tools/grade90.mk
 include grade90/bench.mk
 include grade90/clock_ndr.mk
 include grade90/checks.mk
+include grade90/handoff.mk
 
 # Reports and picture
 reports: $(REPORT_DIR)/place_summary.txt

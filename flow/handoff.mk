@@ -29,8 +29,11 @@ eco_RULES := $(ECO_DIR)/kit/rcx
 eco_TECH_LEF := $(ECO_DIR)/kit/lef/sky130_fd_sc_hd.tlef
 
 # The rules of one layout
-# $(1) names the layout, whose inputs are the variables above.
+# $(1) names the layout, whose inputs are the variables above. A layout may
+# set its own constraints prefix and README template before the call.
 define handoff_layout
+$(1)_SDC_PREFIX ?= constraints/kgeo_
+$(1)_README ?= flow/handoff_readme.txt
 $(1)_VIEWS := $$(HANDOFF_DIR)/$(1)
 $(1)_WORK := $$(HANDOFF_DIR)/work/$(1)
 $(1)_CHECK := $$(HANDOFF_DIR)/work/$(1)/check
@@ -55,7 +58,7 @@ $$($(1)_VIEWS)/kgeo.lef: $$($(1)_WORK)/kgeo_abstract.lef $$($(1)_DEF) scripts/ab
 	python3 scripts/abstract_supplies.py --abstract $$< --def $$($(1)_DEF) --out $$@
 
 # Constraints by mode, on this layout's clock tree
-$$($(1)_VIEWS)/kgeo_%.sdc $$($(1)_WORK)/kgeo_%.slacks: constraints/kgeo_%.sdc constraints/kgeo_common.tcl \
+$$($(1)_VIEWS)/kgeo_%.sdc $$($(1)_WORK)/kgeo_%.slacks: $$($(1)_SDC_PREFIX)%.sdc $$($(1)_SDC_PREFIX)common.tcl \
 		$$($(1)_DB) $$($(1)_SPEF) $$(HANDOFF_MEMORY_LIBS) flow/handoff_sdc.tcl
 	$$($(1)_ENV) CELL_LIB_DIR=$$($(1)_CELL_LIBS) SPEF_DIR=$$($(1)_VIEWS) SDC_FILE=$$< \
 		SLACK_FILE=$$($(1)_WORK)/kgeo_$$*.slacks SDC_OUT=$$($(1)_VIEWS)/kgeo_$$*.sdc \
@@ -82,7 +85,7 @@ $$($(1)_VIEWS)/kgeo_pin_order.txt: $$(PIN_ORDER)
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$$($(1)_VIEWS)/README.txt: flow/handoff_readme.txt $$($(1)_DB) FORCE
+$$($(1)_VIEWS)/README.txt: $$($(1)_README) $$($(1)_DB) FORCE
 	@mkdir -p $$(@D)
 	commit=$$$$(git rev-parse --short HEAD); \
 	if [ -n "$$$$(git status --porcelain --untracked-files=no)" ]; then commit="$$$$commit with uncommitted changes"; fi; \

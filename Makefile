@@ -102,6 +102,7 @@ include eco/memclk/memclk.mk
 include eco/deselect/deselect.mk
 include grade90/grade90.mk
 include tools/grade90.mk
+include tools/grade90_proofs.mk
 include grade90/bench.mk
 include grade90/clock_ndr.mk
 include grade90/checks.mk
@@ -208,55 +209,46 @@ CI_STEPS := ci-signoff ci-flow check-flow-selftest check-floorplan check-floorpl
 
 # Every step runs, and the last line counts them.
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-		echo "== $$step"; \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-		else failed=$$((failed + 1)); echo "step $$step failed"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	$(call run_steps,$(CI_STEPS))
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(STAMP_DIR) $(LOG_DIR) $(REPORT_DIR)
 
 # Whole sign-off
 # From a clean checkout: synthesis to GDS, the ECO onto the updated kit, the
-# memory clock ECO of release 1.1 and the memory deselect ECO of release
-# 1.2, the sign-off command on each layout, and the project's own checks on
-# each.
+# memory clock ECO of release 1.1, the memory deselect ECO of release 1.2 and
+# the 90 MHz grade of release 2.0, the sign-off command on each layout, and
+# the project's own checks and proofs on each.
 # Every part runs, and the last line counts them.
+GRADE_SIGNOFF_STEPS := grade90-signoff-run grade90-checks equiv-grade90 grade90-proof-lane grade90-proof-cordic
 SIGNOFF_STEPS := signoff-run signoff-checks check-floorplan-routed clock-report signoff-eco-run signoff-eco-checks \
-	signoff-memclk-run signoff-memclk-checks signoff-deselect-run signoff-deselect-checks
+	signoff-memclk-run signoff-memclk-checks signoff-deselect-run signoff-deselect-checks $(GRADE_SIGNOFF_STEPS)
 SIGNOFF_OUT := $(BUILD_DIR)/signoff/kgeo
 
-.PHONY: signoff signoff-run signoff-checks
-signoff: gds eco memclk deselect
+define run_steps
 	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(1); do \
 		echo "== $$step"; \
 		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 		else failed=$$((failed + 1)); echo "step $$step failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+endef
+
+.PHONY: signoff signoff-run signoff-checks
+signoff: gds eco memclk deselect grade90-gds
+	$(call run_steps,$(SIGNOFF_STEPS))
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
 
-# The 90 MHz grade: synthesis to GDS, the sign-off command and the project's
-# own checks. It stays apart from the released configurations until it is
-# closed, so that their sign-off does not wait on its open items.
+# The 90 MHz grade alone: synthesis to GDS, the sign-off command, the
+# project's own checks, the layout's equivalence with its RTL and the proofs
+# of its lane and CORDIC changes against release 1.2
 .PHONY: signoff-grade90
 signoff-grade90: grade90-gds
-	@passed=0; failed=0; \
-	for step in grade90-signoff-run grade90-checks; do \
-		echo "== $$step"; \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-		else failed=$$((failed + 1)); echo "step $$step failed"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	$(call run_steps,$(GRADE_SIGNOFF_STEPS))
 
 signoff-checks:
 	$(MAKE) --no-print-directory checks CHECK_PLACED_NETLIST=$(FLOW_DIR)/7_final.v

@@ -98,14 +98,7 @@ GRADE_CHECK_STEPS := grade90-lane-mac-bench grade90-deselect-bench grade90-check
 	grade90-check-macro-drivers-selftest grade90-memory-timing grade90-scan-tables grade90-bench-figures
 
 grade90-checks:
-	@passed=0; failed=0; \
-	for step in $(GRADE_CHECK_STEPS); do \
-		echo "== $$step"; \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-		else failed=$$((failed + 1)); echo "step $$step failed"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	$(call run_steps,$(GRADE_CHECK_STEPS))
 
 grade90-signoff-run: $(GRADE_FLOW_DIR)/kgeo.gds $(GRADE_RTL_FILES)
 	signoff run $(GRADE_SIGNOFF_CONFIG) --out $(GRADE_SIGNOFF_OUT)

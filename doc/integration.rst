@@ -395,6 +395,209 @@ every change of ``scan_mode`` (section Test). The 1.2 views were written
 with the updated kit's Liberty and rules, and ``make check-views`` found them
 within 6.7 ps at ss and 2.0 ps at ff.
 
+The 90 MHz grade (release 2.0)
+------------------------------
+
+The 90 MHz grade, ``kgeo_90``, runs ``clk_core`` at 11.111 ns for cameras
+with higher event rates. It has the function, ports, pin order, register
+map, resets and scan orders of release 1.2, memory clock gates and deselect
+included, and no result bit changes. It is a new implementation on the
+updated kit from synthesis on, not an ECO of the 1.2 layout, so its
+netlist, layout and views are its own. The grade's figures come from its
+layout built at commit 82daa31 and the sign-off runs on it (records Grade 08
+and Grade 09), and the release 1.2 figures from the 1.2 release run.
+
+====================================  ========================  ===========================
+figure                                release 1.2               ``kgeo_90``
+====================================  ========================  ===========================
+``clk_core``                          80 MHz (12.5 ns)          90 MHz (11.111 ns)
+events, two lanes at 20 cycles each   4 M events/s              4.5 M events/s
+latency, measured                     100 cycles                101 cycles
+latency, at most                      105 cycles                102 cycles
+die                                   2,495.04 x 1,259.36 um    2,539.20 x 1,281.12 um
+power on the workload                 70.4 mW                   74.2 mW
+drop in the block, worst rail         4.5 mV (0.25%)            4.6 mV (0.26%)
+``clk_core`` scan chains              1,159 or 1,160 flops      1,209 or 1,210 flops
+sign-off                              SIGNOFF PASS              SIGNOFF PASS
+====================================  ========================  ===========================
+
+Throughput and latency
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the two lanes still starts an event every 40 cycles, so the block
+takes 4.5 M events/s at 90 MHz. The result buffer gains an input register,
+which adds one cycle from acceptance to ``res_valid``. The sustained
+workload measured 20.00 cycles per event and 101 cycles of latency on the
+RTL and on both netlists of the final layout (record Grade 08), and the latency table of the
+specification (section Speed grade kgeo_90) bounds it at 102 cycles. Both
+stay within the 110-cycle bound, and in time the latency is shorter than
+in release 1.2 (1.12 us against 1.25 us). An event that queues behind
+others waits up to 20 cycles for each one ahead, as before.
+
+Outline and pin positions
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade does not fit the released place. Its first full pass needed
+48.60% of the released core, against at most 47% (record Grade 06), so its
+outline is a 2:1 core at 45% of its routed area, 2,518.96 x 1,259.36 um
+(5,476 sites by 463 rows). The die adds the released margins of 20.24 um
+across and 21.76 um up, which gives 2,539.20 x 1,281.12 um (3,253,020 um2).
+That is 44.16 um wider and 21.76 um taller than the die of releases 1.0 to
+1.2, so the processor's place for each copy that takes the grade must grow
+by that much. The floorplan script is that of release 1.x, so the memories
+keep their rows and orientations against the outer bands, the extra width
+widens the channels between them and the extra height the street.
+
+The pins are the same 300 signal pins on the same edges and layers, at the
+same pitch and in the same order (``constraints/kgeo_pin_order.txt``, which
+the grade's views carry unchanged). The floorplan places each group against
+the core's edges. The ``att_*`` pins start as far from the west edge as
+before, the ``res_*`` pins end as far from the east edge and so move east
+with it, and the ``ev_*`` pins stay centred between them. On the west edge
+the ``reg_*`` group hangs from the top of the core and moves up with it, the
+scan pins stay at its bottom, and ``clk_core`` enters at the middle of the
+street. The top level must take the positions from the grade's abstract
+(``kgeo.lef``), not from the 1.x abstract or the table in section Outline
+and pins.
+
+=====  ====  =====  ========  ====================================================
+edge   pins  layer  pitch     ports, in order
+=====  ====  =====  ========  ====================================================
+north  199   met2   10.12 um  from west to east, ``att_*`` (35), ``ev_*`` (66) and
+                              ``res_*`` (98), pin centres from
+                              x = 49.91 um to 2,479.17 um
+west   101   met3   6.12 um   from north to south, ``clk_reg``, ``rst_reg_n`` and
+                              ``reg_*`` (81 in all, y = 1,230.46 to
+                              740.86 um), ``clk_core``
+                              (y = 612.34 um) and ``rst_core_n``, then
+                              ``scan_*`` (18, y = 154.70 to
+                              50.66 um)
+=====  ====  =====  ========  ====================================================
+
+Clocks and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk_reg`` stays at 25 MHz and the shift mode at 20 MHz. The resets keep
+their minimum of 160 ns (four ``clk_reg`` periods), and the scan orders of
+release 1.2 apply as they are, since they count clock edges. The port
+budgets stay in nanoseconds, from the mean clock arrival, with the same
+drivers and loads (``constraints/kgeo_90_func.sdc`` and
+``kgeo_90_shift.sdc``), so the top level's share of each port is that of the
+table in section Port budgets and the block's share shrinks with the period.
+On the event link the top level still has 5.0 ns from the mean arrival to
+bring ``ev_data`` to the pin, and the block now has the other 6.111 ns. On
+the result link the block delivers ``res_data`` within 5.111 ns and the top
+level has the other 6.0 ns. The 5.0 ns of the ``clk_core`` scan pins are now
+45% of the period.
+
+Inside the block the paths between ``clk_core`` and ``clk_reg`` and from
+each reset pin to its synchronizers are bounded by one core period,
+11.111 ns, in place of 12.5 ns. The top level needs no timing on them, as
+before, and the models leave these crossings out.
+
+The mean arrival is the grade's own clock insertion, which its models
+contain. The clock report of the final layout gives these figures (mean
+insertion, with the skew in parentheses). The tree is new, so none of the
+1.x figures apply to the grade.
+
+==============  ===================  ===================  ===================
+clock           ss                   tt                   ff
+==============  ===================  ===================  ===================
+``clk_core``    3.949 ns (0.380 ns)  2.206 ns (0.199 ns)  1.490 ns (0.116 ns)
+``clk_reg``     2.184 ns (0.106 ns)  1.198 ns (0.054 ns)  0.799 ns (0.034 ns)
+==============  ===================  ===================  ===================
+
+Memories and power
+~~~~~~~~~~~~~~~~~~
+
+The grade carries the memory clock gates of release 1.1 and the deselect of
+release 1.2. Synthesis builds them from the grade's RTL rather than an ECO,
+with the same function, so each memory's gate passes only the edges of its
+accesses, one edge after each run of them and every edge of a core reset,
+and every memory is deselected whenever its clock stops. The tables keep
+their contents through a scan test in the 1.2 order (section Test). A copy
+held in reset draws its memories' full clock power, as in release 1.2
+(13.7 mW at 80 MHz), which rises in proportion to the clock.
+
+The supply pins are met5 straps as before, 3.2 um wide at a 54.4 um pitch,
+with centres at y = 38.08 + 54.4 n um for VSS and y = 65.28 + 54.4 n um for
+VDD. The taller core holds 23 VSS and
+23 VDD straps, which run the full width of the larger die.
+The processor's grid must feed each strap at both ends, at x = 1.0 um and
+x = 2,538.2 um, where the sign-off drop analysis places its
+sources.
+
+==================================  ===============  ==============================================
+figure                              release 1.2      ``kgeo_90``
+==================================  ===============  ==============================================
+power on the sustained workload     70.4 mW          74.2 mW
+of which the memories' Liberty      1.3 mW           1.4 mW
+drop in the block, worst rail       4.5 mV (0.25%)   4.6 mV (0.26%)
+left to the processor's grid        49.5 mV (2.75%)  49.4 mV (2.74%)
+==================================  ===============  ==============================================
+
+These figures are estimates on the same terms as those of section Power.
+48 mW of the power is the memories' 6 mW allowance, and the rest comes from
+Liberty without glitch power. The cells' share rises with the clock and with
+the cells that the shorter period added.
+
+What the top level must check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The place of each copy that takes the grade, 44.16 um wider and 21.76 um
+  taller, with the pins where the grade's abstract has them.
+* The event link's hold. The event source holds each event for at least
+  ``1 ms + L`` and 512 core cycles after its time tag (section Requirements
+  on the neighbours). At 90 MHz the 512 cycles take 5.7 us, so with
+  ``L = 50 us`` the hold is 1.056 ms, within the 1.057 ms of releases 1.0
+  to 1.2. The top-level owner still has to confirm the attitude source's
+  real delay and that the event source holds every event this long.
+* The clock insertion of the grade's tree. The top level must time each
+  grade copy with the grade's own models and SDC, whose port budgets count
+  from the grade's insertion delay in the table above, and balance its own
+  tree to it at 11.111 ns. A processor that mixes grade and 1.2 copies must
+  time each with its own views.
+* The drop of the processor's grid up to the strap ends of each copy, within
+  49.4 mV.
+* The latency of 101 cycles (102 at most) where the packetizer counts in
+  cycles.
+
+Views of the grade
+~~~~~~~~~~~~~~~~~~
+
+``make handoff-grade90`` writes the grade's views to
+``build/handoff/grade90``, and ``make check-views-grade90`` reads them back.
+``make handoff`` and ``make check-views`` include them. They are written
+from the grade's routed database with the updated kit's Liberty and
+extraction rules and the grade's own constraints, and have the names of
+section Hand-off views. The SDC files are ``kgeo_func.sdc`` and
+``kgeo_shift.sdc`` as before, made from ``constraints/kgeo_90_func.sdc`` and
+``kgeo_90_shift.sdc``. Only the folder tells the grade's views from the
+1.x views, since the file names are the same. The grade adds two files:
+
+==========================  ================================================
+file                        contents
+==========================  ================================================
+``kgeo.def``                routed layout, with the outline and pins of
+                            ``kgeo.lef``
+``kgeo_scan_chains.rpt``    the eight scan chains, each a line
+                            ``chain N CLOCK LENGTH`` and then its flops from
+                            ``scan_in[N]`` to ``scan_out[N]``, named as in
+                            ``kgeo.def``
+==========================  ================================================
+
+Chain 0 keeps the 86 ``clk_reg`` flops, and chains 1 to 7 hold
+1,209 or 1,210 flops each (8,466 in all), so a full
+load of the longest chain takes 1,210 shift cycles.
+
+Besides the checks of the 1.x views, ``make check-views-grade90`` holds
+``kgeo.def`` to the abstract (outline, pin names, and each signal pin's
+layer and position), holds the chain description to the scan flops of
+``kgeo.def``, each listed once, and shifts through every chain of ``kgeo.v``
+with the lengths of the description. On the final layout the models were
+within 6.0 ps of flat timing at ss and 2.2 ps at
+ff, against the 10 ps tolerance.
+
 Estimates
 ---------
 
@@ -454,24 +657,3 @@ The top level must take these points into account when it reads the views:
   other than 0 ns and loads other than 10 fF are not compared.
 * Flat timing of ``kgeo.v`` needs the kit's typical views of the three
   memories as well.
-
-The 90 MHz grade (release 2.0, in progress)
--------------------------------------------
-
-A 90 MHz grade of the block, ``kgeo_90``, is being built for cameras with
-higher event rates (4.5 M events/s with ``clk_core`` at 11.111 ns). It has
-the function, ports, pin order, register map, reset and scan orders of
-release 1.2. Three things differ for the processor:
-
-* Its latency is one cycle longer, 101 cycles measured and at most 102 by
-  the specification's table.
-* It does not fit the released place. Its first full pass needs 48.60% of
-  the released core, against at most 47%, so its outline is a 2:1 core of
-  2,518.96 x 1,259.36 um in a die of 2,539.20 x 1,281.12 um, 44.16 um wider
-  and 21.76 um taller than a 1.x copy, with the same pins on the same edges
-  in the same order. The processor's floorplan must make room for that if
-  it takes the grade.
-* Its power on the workload is about 75.5 mW, against 70.4 mW, and its
-  static drop 4.68 mV, both estimates as for the other releases.
-
-No hand-off views of the grade exist yet. They follow with release 2.0.

@@ -1267,6 +1267,18 @@ off it longer than 6 um, the longest pin access of the frozen layout. A rule
 on every clock net, leaves included, left 136 such runs in the crowded lanes
 and cost 0.3 ns of setup, so the grade keeps the tree builder's levels.
 
+Where the memories' pin wiring crowds met1 to met3, a rule net can still
+give way in the full route. The finish stage therefore checks the routed
+design against the tree stage before the fill, and routes each net with a
+run off the rule over 6 um again, alone and first, so that the other wires
+make way.
+
+The functional and shift SDCs hold ``scan_mode`` by case analysis, and the
+layout's timer gives a net held constant no slew, while sign-off still
+times it. The grade's repair stages therefore lift that case analysis
+during electrical repair, so that the ``scan_mode`` tree into the memory
+clock gates and the reset bypasses is buffered like any other net.
+
 Outline
 ~~~~~~~
 
@@ -1283,6 +1295,15 @@ rows (2.72 um) with a width of twice the height rounded to whole sites
 (0.46 um). The die adds the released margins of 20.24 um across and 21.76 um
 up. The outline is decided at the grade's RTL freeze (README), and then joins
 the grade's locked limits as goals on die width, height and area.
+
+The first full pass routed 643,612 um2 in the released outline, 48.60%, so
+the grade takes its own outline. The rule gives 643,612 / 0.45 + 1,738,473
+= 3,168,722 um2, which rounds up to a core of 2,518.96 x 1,259.36 um (5,476
+sites by 463 rows, 3,172,277 um2) in a die of 2,539.20 x 1,281.12 um
+(3,253,020 um2), 44.16 um wider and 21.76 um taller than the released die.
+The extra width widens the channels between the memories to about 85 um
+and the extra height the street to 264 um. These are the grade's locked
+goals, and the routed grade uses 43.81% of the core that the memories leave.
 
 Expected area and power
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -504,8 +504,8 @@ The 90 MHz grade (release 2.0)
 
 The grade carries the 1.2 function with three RTL changes, so its
 verification reuses the 1.2 benches and adds one for the lane's new
-multiply-accumulate. Figures are from the grade's first full pass (record
-Grade 06).
+multiply-accumulate. Figures are from the grade's closed layout in its own
+outline (record Grade 08, layout of commit 82daa31).
 
 ===========================================  ================================
 check                                        result on the grade
@@ -523,6 +523,17 @@ faults (sign-off)                            10 of 10 caught
 tables through a scan test, routed netlist   SCAN TABLES PASS
 four-state reset, scan shift, memory         pass (the enable proved by its
 drivers                                      function, ``--deselect-function``)
+floorplan, clock report (tree rule within    pass, 43.81% routed, longest run
+6 um), memory timing, withdrawn cells        off the rule 2.23 um
+latency and throughput from sign-off's       20.00 cycles per event and 101
+workload logs, RTL and both netlists         cycles in every run
+routed netlist against the grade's RTL       proved, 1,119 of 1,119 compare
+(project's prover, ``equiv-grade90``)        points (record Grade 07)
+lane multiply-accumulate and CORDIC angle    proved equal to the 1.2 text,
+sums against release 1.2                     75 of 75 and 127 of 127 compare
+(``grade90-proof-lane``, ``-cordic``)        points, with the differing
+                                             registers as wires (record Grade
+                                             07)
 ===========================================  ================================
 
 Multiply-accumulate unit bench

@@ -50,3 +50,13 @@ grade_05e_frozen_rtl_place,place,0.706,0.000,0.240,,,573392,grade_05_trial_place
 grade_06a_first_pass_finish,finish,0.119,0.000,0.100,0,0,643614,grade_06_first_full_pass
 grade_06b_signoff,signoff,0.133,0.000,0.105,,0,623213,grade_06_first_full_pass
 grade_06c_derived_outline_finish,finish,0.185,0.000,0.112,0,0,642818,grade_06_first_full_pass
+grade_08a_own_outline_place,place,0.430,0.000,0.260,,,574199,grade_08_closure_in_own_outline
+grade_08b_own_outline_finish,finish,0.201,0.000,0.100,0,0,628166,grade_08_closure_in_own_outline
+grade_08c_rule_nets_first,detailed_route,,,,,0,,grade_08_closure_in_own_outline
+grade_08d_tree_cells_out_of_corners,finish,0.082,0.000,0.122,0,0,,grade_08_closure_in_own_outline
+grade_08e_rule_cells_clear_of_memories,finish,0.080,0.000,0.128,0,0,,grade_08_closure_in_own_outline
+grade_08f_global_route_hold_back_10,global_route,0.014,0.000,0.150,17,,,grade_08_closure_in_own_outline
+grade_08g_global_route_hold_back_20,global_route,-0.762,-30.195,0.150,48,,,grade_08_closure_in_own_outline
+grade_08h_every_rule_net_again,finish,0.201,0.000,0.118,0,0,,grade_08_closure_in_own_outline
+grade_08i_failing_rule_nets_again,finish,0.201,0.000,0.100,0,0,628166,grade_08_closure_in_own_outline
+grade_08j_signoff,signoff,0.456,0.000,0.104,,0,606264,grade_08_closure_in_own_outline

@@ -18,19 +18,19 @@ kgeo,wire_length_um,2.57918e+06
 kgeo_90,bench_cycles_per_event,20
 kgeo_90,bench_latency_cycles,101
 kgeo_90,bench_position_error_m,92.5
-kgeo_90,cell_area_um2,623213
-kgeo_90,core_area_um2,3.06281e+06
-kgeo_90,die_area_um2,3.14215e+06
+kgeo_90,cell_area_um2,606264
+kgeo_90,core_area_um2,3.17228e+06
+kgeo_90,die_area_um2,3.25302e+06
 kgeo_90,excepted_endpoints,338
 kgeo_90,exceptions,11
-kgeo_90,hold_slack_ns,0.104961
+kgeo_90,hold_slack_ns,0.104198
 kgeo_90,max_delays_ns,11.111
 kgeo_90,period_ns,11.111
-kgeo_90,power_mw,75.4929
-kgeo_90,setup_slack_ns,0.133284
+kgeo_90,power_mw,74.2159
+kgeo_90,setup_slack_ns,0.455862
 kgeo_90,synth_cells,47013
 kgeo_90,timed_endpoints,35853
-kgeo_90,wire_length_um,2.80077e+06
+kgeo_90,wire_length_um,2.61363e+06
 kgeo_deselect,bench_cycles_per_event,20
 kgeo_deselect,bench_latency_cycles,100
 kgeo_deselect,bench_position_error_m,92.5

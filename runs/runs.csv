@@ -60,3 +60,4 @@ grade_08g_global_route_hold_back_20,global_route,-0.762,-30.195,0.150,48,,,grade
 grade_08h_every_rule_net_again,finish,0.201,0.000,0.118,0,0,,grade_08_closure_in_own_outline
 grade_08i_failing_rule_nets_again,finish,0.201,0.000,0.100,0,0,628166,grade_08_closure_in_own_outline
 grade_08j_signoff,signoff,0.456,0.000,0.104,,0,606264,grade_08_closure_in_own_outline
+grade_09a_release_build,signoff,0.456,0.000,0.104,,0,606264,grade_09_release_2_0

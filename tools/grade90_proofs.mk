@@ -19,7 +19,7 @@ GRADE90_CLOCK_GATE := $(filter %/kgeo_clock_gate.sv,$(GRADE_RTL_FILES))
 GRADE90_PROOF_TOOLS := tools/grade90_unroll.awk tools/grade90_proof.job.in tools/grade90_compare_points.py
 
 .PHONY: grade90-proof-lane grade90-proof-lane-selftest grade90-proof-cordic grade90-proof-cordic-selftest \
-	equiv-grade90 equiv-grade90-selftest
+	grade90-cordic-valid grade90-cordic-valid-selftest equiv-grade90 equiv-grade90-selftest
 
 # The 1.2 side must be the 1.2 text of the unit.
 define check_released_unit
@@ -181,6 +181,86 @@ grade90-proof-cordic-selftest: rtl/kgeo_clock_gate.sv rtl/kgeo_cordic_stage.sv r
 	    $(call GRADE90_CORDIC_RELEASED,$(GRADE90_CORDIC_SELFTEST_DIR)/run),\
 	    cordic_angles,$(call GRADE90_CORDIC_GRADE,$(GRADE90_CORDIC_SELFTEST_DIR)/run),clk)
 	$(call expect_unit_difference,$(GRADE90_CORDIC_SELFTEST_DIR)/run,CORDIC proof self-test)
+
+# Whole CORDIC pairs, compared where out_valid is high
+# The unreset angle registers give the pairs different power-up contents on
+# lat until the first result. eqcheck found no register relation that holds
+# only under out_valid (a masked trial stopped undecided), so both pairs run
+# side by side in poppy, each from its own random power-up state. A seed must
+# also show lat apart while out_valid is low, or the random start did not take.
+GRADE90_VALID_DIR = $(GRADE90_PROOF_DIR)/cordic_valid
+GRADE90_VALID_SEEDS := 1 2 3 4 5
+GRADE90_VALID_BENCH := tb/unit/cordic_pair_compare_tb.sv
+GRADE90_VALID_MODELS := $(KIT_LIBS)/sky130_fd_sc_hd/verilog/primitives.v $(KIT_LIBS)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+GRADE90_RESET_SYNC := $(filter %/kgeo_reset_sync.sv,$(GRADE_RTL_FILES))
+GRADE90_VALID_INPUTS = rtl/kgeo_clock_gate.sv rtl/kgeo_cordic_stage.sv rtl/kgeo_cordic_pair.sv $(GRADE90_CLOCK_GATE) \
+	$(GRADE90_CORDIC_STAGE) $(GRADE90_CORDIC) $(GRADE90_RESET_SYNC) $(GRADE90_VALID_BENCH)
+GRADE90_VALID_START = --two-state=random:$$seed --two-state-module kgeo_cordic_pair \
+	--two-state-module kgeo_cordic_pair_released
+
+# Bench files in folder $(1) for the grade pair $(2). The 1.2 pair is
+# renamed, and both share the stage and clock gate, which the grade leaves
+# as they were.
+define prepare_cordic_valid
+	rm -rf $(1) && mkdir -p $(1)
+	sed 's/^module kgeo_cordic_pair (/module kgeo_cordic_pair_released (/' rtl/kgeo_cordic_pair.sv \
+	    > $(1)/kgeo_cordic_pair_released.sv
+	@grep -q '^module kgeo_cordic_pair_released (' $(1)/kgeo_cordic_pair_released.sv \
+	    || { echo "CORDIC valid bench: the 1.2 pair could not be renamed"; exit 1; }
+	@cmp -s rtl/kgeo_cordic_stage.sv $(GRADE90_CORDIC_STAGE) && cmp -s rtl/kgeo_clock_gate.sv $(GRADE90_CLOCK_GATE) \
+	    || { echo "CORDIC valid bench: the grade's stage or clock gate is not the 1.2 text"; exit 1; }
+	printf '%s\n' $(GRADE90_VALID_MODELS) $(GRADE90_RESET_SYNC) $(GRADE90_CLOCK_GATE) $(GRADE90_CORDIC_STAGE) $(2) \
+	    $(1)/kgeo_cordic_pair_released.sv $(GRADE90_VALID_BENCH) > $(1)/files.f
+endef
+
+grade90-cordic-valid: $(GRADE90_VALID_INPUTS)
+	$(call check_released_unit,kgeo_cordic_pair.sv)
+	$(call prepare_cordic_valid,$(GRADE90_VALID_DIR),$(GRADE90_CORDIC))
+	@failed=0; for seed in $(GRADE90_VALID_SEEDS); do \
+	    log=$(GRADE90_VALID_DIR)/seed_$$seed.log; \
+	    $(CHECK_SIM_ENV) $(CHECK_SIMULATOR) cordic_pair_compare_tb $(GRADE90_VALID_DIR)/files.f $$log +seed=$$seed \
+	        $(GRADE90_VALID_START) || { echo "seed $$seed: the simulator stopped with an error"; failed=1; }; \
+	    quiet=$$(sed -n 's/^FIGURE quiet_lat_cycles \([0-9]*\)$$/\1/p' $$log); \
+	    if ! grep '^BENCH' $$log | tail -n 1 | grep -qx 'BENCH PASS' || grep -q '^BENCH FAIL' $$log; then \
+	        grep -m 10 '^BENCH FAIL' $$log || tail -n 20 $$log; \
+	        echo "seed $$seed: the CORDIC valid bench did not end in BENCH PASS"; failed=1; \
+	    elif [ -z "$$quiet" ] || [ "$$quiet" -eq 0 ]; then \
+	        echo "seed $$seed: no power-up difference on lat, so the random start was not seen"; failed=1; \
+	    else \
+	        echo "seed $$seed: BENCH PASS, $$(sed -n 's/^FIGURE results_compared //p' $$log) results compared," \
+	            "lat apart without out_valid on $$quiet edges ($$(sed -n 's/^FIGURE quiet_lat_edges \([0-9]* to [0-9]*\).*/\1/p' $$log))," \
+	            "first result at edge $$(sed -n 's/^FIGURE first_result_edge //p' $$log)"; \
+	    fi; \
+	done; \
+	test $$failed -eq 0 || { echo "CORDIC valid bench: failed"; exit 1; }; \
+	echo "CORDIC valid bench: every result field of the grade and 1.2 pairs agrees while out_valid is high"
+
+# The bench must fail on a grade pair that inverts lat[0] only while
+# out_valid is high, for about one result in 32, and on nothing else.
+GRADE90_VALID_SELFTEST_DIR = $(GRADE90_PROOF_DIR)/cordic_valid_selftest
+GRADE90_VALID_SELFTEST_SEEDS := 1 2
+GRADE90_VALID_FAULT := s/^\(    assign lat        = total_angle(second_upward)\);$$/\1 ^ 24'(out_valid \&\& second_upward[4:0] == 5'd0);/
+
+grade90-cordic-valid-selftest: $(GRADE90_VALID_INPUTS)
+	rm -rf $(GRADE90_VALID_SELFTEST_DIR) && mkdir -p $(GRADE90_VALID_SELFTEST_DIR)/fault
+	sed "$(GRADE90_VALID_FAULT)" $(GRADE90_CORDIC) > $(GRADE90_VALID_SELFTEST_DIR)/fault/kgeo_cordic_pair.sv
+	@if cmp -s $(GRADE90_CORDIC) $(GRADE90_VALID_SELFTEST_DIR)/fault/kgeo_cordic_pair.sv; then \
+	    echo "CORDIC valid bench self-test: the fault changed nothing"; exit 1; fi
+	$(call prepare_cordic_valid,$(GRADE90_VALID_SELFTEST_DIR)/run,$(GRADE90_VALID_SELFTEST_DIR)/fault/kgeo_cordic_pair.sv)
+	@failed=0; for seed in $(GRADE90_VALID_SELFTEST_SEEDS); do \
+	    log=$(GRADE90_VALID_SELFTEST_DIR)/run/seed_$$seed.log; \
+	    $(CHECK_SIM_ENV) $(CHECK_SIMULATOR) cordic_pair_compare_tb $(GRADE90_VALID_SELFTEST_DIR)/run/files.f $$log \
+	        +seed=$$seed $(GRADE90_VALID_START); status=$$?; \
+	    kinds=$$(sed -n 's/^BENCH FAIL [0-9.]* ns: \([^:]*\):.*/\1/p' $$log | sort | uniq -c); \
+	    echo "seed $$seed: exit $$status, $$(sed -n 's/^FIGURE mismatches //p' $$log) mismatches, the first by kind:"; \
+	    echo "$$kinds"; \
+	    if [ $$status -eq 0 ] || ! grep -qx 'BENCH FAIL' $$log \
+	        || ! grep -q '^BENCH FAIL [0-9.]* ns: lat differs while out_valid is high:' $$log \
+	        || sed -n 's/^BENCH FAIL [0-9.]* ns: //p' $$log | grep -qv '^lat differs while out_valid is high:'; then \
+	        echo "seed $$seed: the faulty pair was not caught on lat alone"; failed=1; fi; \
+	done; \
+	test $$failed -eq 0 || { echo "CORDIC valid bench self-test: failed"; exit 1; }; \
+	echo "CORDIC valid bench self-test: the faulty grade fails as it should"
 
 # Equivalence of the grade's layout with its RTL
 # As for the released layouts, with the updated kit's slow Liberty that the

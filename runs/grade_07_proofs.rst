@@ -103,3 +103,48 @@ was reported different at ``lat[21]`` in frame 9 after reset. We read it as
 the power-up contents of the unreset angle registers reaching ``lat``,
 which the 1.2 pair cannot show and which is read only with ``out_valid``,
 but did not take it further.
+
+Taken further for release 1.3
+-----------------------------
+
+``lat`` depends only on the ``history`` and ``partial_angle`` registers of
+the last latitude stage, which have no reset and load only when ``valid[21]``
+opens that stage's clock gate. ``out_valid`` is the reset bit ``valid[22]``,
+so with ``scan_en`` low it can be high only after every stage, and the side
+FIFO entry that gives ``lon``, ``out_tag``, ``out_amp`` and ``out_status``,
+was loaded from the event it carries. In the waves of a rerun of the first
+comparison, ``lat[21]`` differs from the first frame on while ``out_valid``
+stays low on both sides in all ten frames (``scan_en`` is high from frame 5,
+and with it held low the same job stopped undecided at 270 s with no trace).
+With each output masked by ``out_valid``, the checker found no relation
+between the registers of the two pairs after reset and stopped undecided at
+624 s, in a trial run that is not kept as a target. ``make
+grade90-cordic-valid`` therefore runs both pairs side by side in simulation,
+each from its own random power-up state, with the same random inputs and the
+top's reset synchronizer, whose pin is pulled low at random points, sometimes
+with events in flight. It fails on any field that differs while
+``out_valid`` is high and on any cycle where the two ``out_valid`` differ.
+
+======================================  ==============================  ==================================
+run                                     compared                        result
+======================================  ==============================  ==================================
+``make grade90-cordic-valid``           grade and 1.2 pairs, seeds 1    pass, 7,619 results equal in every
+                                        to 5, 20,000 cycles each        field, ``lat`` apart on 28 to 38
+                                                                        edges without ``out_valid``
+``make grade90-cordic-valid-selftest``  grade pair with ``lat[0]``      found different, 47 and 52
+                                        inverted on about one result    mismatches, all on ``lat`` while
+                                        in 32 while ``out_valid`` is    ``out_valid`` is high
+                                        high, seeds 1 and 2
+======================================  ==============================  ==================================
+
+In every seed of the run of the commit that added the bench, ``lat``
+differs only between the reset and the first result::
+
+   seed 1: BENCH PASS, 1519 results compared, lat apart without out_valid on 28 edges (1 to 28), first result at edge 29
+   seed 4: BENCH PASS, 1509 results compared, lat apart without out_valid on 38 edges (1 to 38), first result at edge 39
+   CORDIC valid bench: every result field of the grade and 1.2 pairs agrees while out_valid is high
+   CORDIC valid bench self-test: the faulty grade fails as it should
+
+The bench is a simulation of five seeds, not a proof, and it does not cover
+``scan_en`` high.
+

@@ -1225,8 +1225,8 @@ result buffer   -1.12     +0.421    CORDIC latitude sum into the seven   input r
 
 The attitude store's interpolation product keeps its fixed schedule (output
 at issue + 12), because it met the clock in every placement and route of the
-grade without a change. The grade's own figures are in the README with the
-runs that made them.
+grade without a change. The grade's own figures are in the release notes (section Release 2.0)
+with the runs that made them.
 
 Latency
 ~~~~~~~
@@ -1293,7 +1293,8 @@ it. The memories and their keep-outs take 1,738,473 um2 of a core, so a
 routed area A needs a core of A / 0.45 + 1,738,473 um2, rounded up to whole
 rows (2.72 um) with a width of twice the height rounded to whole sites
 (0.46 um). The die adds the released margins of 20.24 um across and 21.76 um
-up. The outline is decided at the grade's RTL freeze (README), and then joins
+up. The outline is decided at the grade's RTL freeze (release notes, section
+Release 2.0, Outline), and then joins
 the grade's locked limits as goals on die width, height and area.
 
 The first full pass routed 643,612 um2 in the released outline, 48.60%, so

@@ -1,0 +1,308 @@
+Kosciusko-GEO release notes
+===========================
+
+Kosciusko-GEO is released as a set of configurations of one block, each
+with its own sign-off configuration. A release adds one configuration and
+leaves the layouts of the earlier releases as they are.
+
+=======  ============================  ================================  ===========================
+release  configuration                 sign-off configuration            built from
+=======  ============================  ================================  ===========================
+1.0      frozen design, installed kit  ``signoff/kgeo.toml``             the RTL at freeze
+1.0      ECO onto the kit update       ``signoff/kgeo_eco.toml``         the frozen routed layout
+1.1      memory clock gates            ``signoff/kgeo_memclk.toml``      the ECO's routed layout
+1.2      memory deselect               ``signoff/kgeo_deselect.toml``    the 1.1 routed layout
+2.0      90 MHz grade                  ``signoff/kgeo_90.toml``          its own RTL, from synthesis
+=======  ============================  ================================  ===========================
+
+The figures of a release come from one ``make signoff`` of a clean checkout
+of the commit named for them, and from the release runs made with
+``--release`` on the same layouts. Each figure below names the record of
+that run and the commit that its layouts were built from. The 1.0, 1.1 and
+1.2 figures were the same in every later build (records Sign-off 04 to
+Sign-off 06 and Grade 09). All five configurations ended in SIGNOFF PASS in
+their release runs, and the project's own checks passed on all five layouts.
+
+Release 1.0
+-----------
+
+Release 1.0 (commit 2c90f37) holds the frozen design on the installed kit
+and its ECO onto the kit update, each signed off. Its figures come from a
+clean build of commit 0ae8ee4 and the release runs on its layouts (record
+Sign-off 04). The release commit came after them with documentation and one
+further check, but with no change to a layout.
+
+The RTL was frozen at commit 34c7b98, and the outline was fixed at RTL
+freeze. Every 1.x layout has a 2,474.8 x 1,237.6 um core in a die of
+2,495.04 x 1,259.36 um (3,142,154 um2). The frozen design has 43,285
+synthesized cells, and about 60,000 placed with the clock trees, repair and
+taps (record Sign-off 04, commit 0ae8ee4).
+
+The kit update withdraws 28 cells and raises the unit capacitance of met1 to
+met4 by 15%. The frozen netlist holds 4,980 instances of withdrawn cells,
+and the ECO none (withdrawn-cell check, record Sign-off 04, commit 0ae8ee4).
+The ECO, like every later one, uses the frozen constraints and leaves the
+frozen RTL and scripts as they are. Its layout keeps the outline, pins,
+macros and grid of the frozen layout (the sign-off command's frozen check),
+and is proved equal to the frozen netlist register by register.
+
+``make gds`` builds the frozen routed layout and its GDS in ``build/flow``.
+``make eco-kit`` writes the updated kit to ``build/eco/kit``, and ``make
+eco`` runs the ECO's stages on the frozen routed layout and writes its GDS
+and synthesized netlist to ``build/eco``. CI builds the kit update and runs
+the withdrawn-cell check on it.
+
+Release 1.1
+-----------
+
+Release 1.1 (commit 0131f40) leaves release 1.0 unchanged and adds, on the
+updated kit, a functional ECO of the ECO's layout that gates the eight
+memories' clocks. It draws 12.9 mW less on the sustained workload (69.9 mW
+against 82.8 mW, an estimate), and the tables survive a scan test. Its
+figures come from the release commit itself (record Sign-off 05, commit
+0131f40).
+
+The 1.1 RTL is the frozen RTL with one patch, ``eco/memclk/rtl.patch``.
+``make memclk-rtl`` applies it to a copy in ``build/memclk/rtl``, and
+``design_memclk.json`` names that copy for the 1.1 configuration alone.
+``make memclk`` builds the copy, runs the memory clock ECO's stages from
+``eco/memclk`` on the ECO's routed layout, and writes the GDS and the
+synthesized netlist to ``build/memclk``.
+
+The layout keeps the outline, pins, macros and grid of the ECO, the
+memories' clock branches aside. It is proved equal to the ECO's synthesized
+netlist with the same gates. The project's own equivalence check (``make
+equiv-memclk``) also proves the routed netlist equal to the 1.1 RTL in full,
+with ``scan_en`` and ``scan_mode`` held low. CI runs the unit testbench of
+the memory clock gates.
+
+Release 1.2
+-----------
+
+Release 1.2 (commit d9ba95c) leaves releases 1.0 and 1.1 unchanged and adds
+a functional ECO of the 1.1 layout that leaves every memory deselected
+whenever its clock is stopped. It draws 0.5 mW more on the sustained
+workload (70.4 mW against 69.9 mW, an estimate). Its figures come from
+commit 5a6ca17, which rebuilt all four layouts. The release commit and the
+commits between add only documentation and records (record Sign-off 06,
+commit 5a6ca17).
+
+The 1.2 RTL is the 1.1 RTL with a second patch, ``eco/deselect/rtl.patch``.
+``make deselect-rtl`` applies it after the first to a copy in
+``build/deselect/rtl``, which ``design_deselect.json`` names for the 1.2
+configuration alone. ``make deselect`` builds the copy, runs the memory
+deselect ECO's stages from ``eco/deselect`` on the 1.1 routed layout, and
+writes the GDS, the chain report and the synthesized netlist to
+``build/deselect``.
+
+The layout keeps the outline, pins, macros and grid of release 1.1, the new
+registers' clock pins aside. It is proved equal to the 1.1 synthesized
+netlist with the same registers and enables, and ``make equiv-deselect``
+proves the routed netlist equal to the 1.2 RTL in full, with ``scan_en`` and
+``scan_mode`` held low. CI runs the unit testbench of the memory deselect
+with five seeds.
+
+Release 2.0
+-----------
+
+Release 2.0 (commit f1cd81a) leaves releases 1.0 to 1.2 unchanged and adds
+the 90 MHz grade ``kgeo_90``. The grade runs ``clk_core`` at 11.111 ns for
+4.5 M events/s with the function of release 1.2, as a new implementation on
+the updated kit with its own RTL, flow and outline (specification, Speed
+grade kgeo_90). The release commit's clean ``make signoff`` rebuilt all five
+layouts, and the commits after it add only documentation and records
+(record Grade 09, commit f1cd81a). The grade's own figures come from its
+layout built at commit 82daa31 and the sign-off runs on it (records Grade 08
+and Grade 09).
+
+The grade's limits are ``signoff/kgeo_90.limits.toml``. ``make grade90-gds``
+builds it from synthesis to GDS in ``build/grade90``, and ``make
+signoff-grade90`` also runs ``signoff/kgeo_90.toml``, the project's own
+checks, the layout's equivalence with its RTL and the proofs of its lane and
+CORDIC changes. ``make signoff`` runs the same beside the four earlier
+configurations. The folder ``grade90`` holds the grade's RTL patches, kit
+view, stages, checks and unit reports. CI runs synthesis and the flow
+through placement in the grade's own outline, the early sign-off of the
+placed grade, the lane multiply-accumulate testbench and the deselect
+testbench on the grade's RTL, and the bad inputs of the clock-rule and
+memory-driver checks.
+
+RTL
+~~~
+
+The grade's RTL is frozen at commit 1e4d329. It is the 1.2 RTL (``rtl``
+with ``eco/memclk/rtl.patch`` and ``eco/deselect/rtl.patch``) with the three
+patches of ``grade90/rtl`` as they stand at 1e4d329.
+
+==========================  ==============================================================
+patch                       change
+==========================  ==============================================================
+``10_solver_lane.patch``    the lane's balanced multiply-accumulate, new module
+                            ``kgeo_lane_mac``
+``50_cordic_pair.patch``    the CORDIC pair's angles in two halves
+``60_result_buffer.patch``  an input register in the result buffer, one cycle more latency
+==========================  ==============================================================
+
+``make grade90-rtl`` applies them to a copy in ``build/grade90/rtl``. No
+later commit changes them.
+
+Outline
+~~~~~~~
+
+The outline follows from the first full pass, whose figures stand for
+commit 1e4d329 (record Grade 06). The released outline gave 48.60% routed,
+outside 43 to 47%. The grade therefore takes a 2:1 core at 45% of its routed
+area, 2,518.96 x 1,259.36 um in a die of 2,539.20 x 1,281.12 um
+(3,253,020 um2), with the same pins in the same order (specification, Speed
+grade kgeo_90, Outline). These are goals of its locked limits.
+
+Closure
+~~~~~~~
+
+The closure in that outline (record Grade 08, commit 82daa31) took each open
+class of the first pass at its cause.
+
+* Slew. The layout's timer gives no slew to a net that case analysis holds
+  constant, so the flow never repaired the ``scan_mode`` tree (0.07 to
+  0.11 ns in the flow against 0.90 to 0.91 ns at sign-off on the same net).
+  The grade's stages now free ``scan_mode`` during electrical repair
+  (``grade90/flow/stage.tcl``), and the electrical check passes.
+* Clock rule. Two tree-rule nets left the rule for 24.26 and 11.80 um at
+  ``u_att_even``'s south-west corner, where the memory's pin wiring crowds
+  met1 to met3. The other attempts of the record failed, so the finish
+  stage now routes such nets again, alone and first, on the routed design.
+  The longest run off the rule is 2.23 um, and the clock report passes.
+* Utilization. The grade reaches 43.81% routed in the new outline.
+
+.. image:: ../runs/grade_08_closure_in_own_outline.png
+   :width: 600
+   :alt: the grade routed in its own outline
+
+All figures of this table come from record Grade 08 (commit 82daa31).
+
+====================================  ===========================  ========================================
+target                                limit                        grade, own outline
+====================================  ===========================  ========================================
+core clock, setup at ss, placed       within 5% of 11.111 ns       +0.430 ns (flow)
+core clock, setup at ss, routed       slack >= 0                   +0.456 ns (sign-off), +0.201 ns (flow)
+setup at tt and ff, scan shift at ss  slack >= 0                   +2.373 ns, +3.049 ns, +8.161 ns
+hold at ss, tt and ff, both modes     slack >= 0                   +0.444 ns, +0.215 ns, +0.104 ns
+throughput, latency                   <= 20 cycles, <= 110 cycles  20.00, 101 (bench and gatesim)
+power on the sustained workload       none set                     74.2 mW, an estimate
+static IR drop, SRAMs at 6 mW         <= 3%                        0.26% (4.6 mV), an estimate
+utilization, placed and routed        43 to 47%, routed            40.05%, 43.81% (floorplan check)
+die width, height, area               2,539.20 x 1,281.12 um,      2,539.20 x 1,281.12 um, 3,253,020 um2
+                                      <= 3,253,100 um2
+tree-rule wire off the rule           <= 6 um a run                2.23 um (clock report)
+``clk_core`` insertion, skew at ss    none set                     3.949 ns mean, 0.380 ns (clock report)
+synthesized cells                     <= 117,000                   47,013
+====================================  ===========================  ========================================
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/kgeo_90.toml --record`` on the layout of 82daa31
+ended in SIGNOFF PASS with 30 checks passed, and the release run with
+``--release`` in SIGNOFF PASS with 31, record included (records Grade 08 and
+Grade 09). The project's own checks pass all twelve steps (``make
+grade90-checks``). ``make equiv-grade90`` proves the routed netlist equal to
+the grade's RTL, 1,119 of 1,119 compare points, and ``make
+grade90-proof-lane`` and ``make grade90-proof-cordic`` prove the lane's
+multiply-accumulate and the CORDIC pair's angle sums equal to their 1.2 text
+(record Grade 07, run at commit c8cbb00 on the layout of 82daa31). The
+release build of f1cd81a is in record Grade 09.
+
+The hand-off views are in ``build/handoff/grade90`` (``make
+handoff-grade90``, read back by ``make check-views-grade90``), and the
+integration notes give the grade a section of its own (The 90 MHz grade).
+
+Estimates and limits of the checks
+----------------------------------
+
+Memory timing, the memories' power and with them the block's power and
+static drop rest on the memories' typical-only views and on the 6 mW that
+the targets take for each memory, so those figures are estimates in every
+configuration. Of each power figure, 48 mW is that 6 mW per memory, which
+does not follow the memories' activity. Glitch power is not counted, since
+the activity comes from a simulation without cell delays. Metal fill and
+density were not run on the block, and are left to the chip.
+
+================  ===============  ============================  =====================
+configuration     power, workload  from Liberty (beyond 48 mW)   run (commit)
+================  ===============  ============================  =====================
+frozen design     81.6 mW          33.6 mW                       Sign-off 04 (0ae8ee4)
+ECO               82.8 mW          34.8 mW                       Sign-off 04 (0ae8ee4)
+release 1.1       69.9 mW          21.9 mW                       Sign-off 05 (0131f40)
+release 1.2       70.4 mW          22.4 mW                       Sign-off 06 (5a6ca17)
+================  ===============  ============================  =====================
+
+The sign-off command's rtl check passed in every configuration but is not a
+full proof. The compare points that it leaves rest on 64 random runs of
+20,000 cycles instead.
+
+================  ==============  ===================  =====================
+configuration     compare points  left to random runs  run (commit)
+================  ==============  ===================  =====================
+frozen design     25,131          904                  Sign-off 04 (0ae8ee4)
+ECO               25,131          914                  Sign-off 04 (0ae8ee4)
+release 1.1       25,139          927                  Sign-off 05 (0131f40)
+release 1.2       25,163          921                  Sign-off 06 (5a6ca17)
+90 MHz grade      26,210          856                  Grade 08 (82daa31)
+================  ==============  ===================  =====================
+
+Its note reads, as printed for the frozen design, ``not a full proof: 904
+of 25131 compare points rest on 20000 random cycles``. Both its equiv and
+rtl checks compare with ``scan_en`` low and leave the eight scan outputs
+out, so the scan paths are exercised only by the project's own scan shift
+check. For releases 1.1 and 1.2 and the grade, the project's own equivalence
+check proves each routed netlist equal to its RTL in full, as given in each
+release's section.
+
+Open and listed items
+---------------------
+
+``signoff/pending`` is empty. These items stay open or are listed for the
+processor's top level:
+
+* In release 1.1 a memory stays selected with its clock stopped after each
+  access, which release 1.2 closes (design review, Findings of the release
+  1.1 review, row 33). No transistor-level view of the macro was run in
+  either release, and what the macro drives after the added edge of 1.2 is
+  known only from the kit's model, which no unit reads then.
+* The tester must enter and leave scan mode in the order that the
+  integration notes give for the release (integration notes, Test), or a
+  1.1 or 1.2 copy can write up to two words a memory. In 1.2 it must change
+  ``scan_mode`` only with ``clk_core`` stopped. A badly timed change was not
+  simulated, since the simulations have no cell delays.
+* A release 1.2 copy held in reset draws its memories' full clock power
+  while the reset lasts, about 13.7 mW, which is the memories' Liberty power
+  of release 1.0 (record Sign-off 04, commit 0ae8ee4, an estimate).
+* The four mutants that survive the sign-off command's mutant draw are
+  listed with their reasons in the verification notes (section Mutants).
+  Three never change a port and one only moves ``reg_ack`` earlier, which
+  the interface allows.
+* The event link's hold after an attitude sample (1.057 ms for a 50 us
+  attitude delay) is a requirement on the processor that its top-level owner
+  still has to confirm (integration notes, Requirements on the neighbours).
+* The repository repeats some structure that a later clean-up could share.
+  The RTL repeats port lists and the register-map decode, and the ECO copies
+  stage set-up from the frozen flow scripts, which stay as they are.
+* Some clock nets left the tree's non-default rule (record Clock NDR 01,
+  clean build of commit 49427eb, ``make clock-ndr-releases``). Release 1.1's
+  incremental route took ``clknet_1_0_0_clk_reg`` wholly off the rule,
+  283.80 um (0.85 um before), with 142 um of its met4 moved to met2. Release
+  1.2 took 5.8 um more of ``clknet_2_0__f_clk_reg`` off it (81.41 um). The
+  frozen layout already had ``clknet_2_0__f_clk_reg`` off the rule for
+  146 um from its first route. These are the only tree-rule nets with runs
+  over 6 um off the rule in the four 1.x layouts, and all four signed off
+  with them. The grade's clock report passes (longest run 2.23 um, record
+  Grade 08, commit 82daa31), since its finish stage routes such nets again.
+* The grade's die is 44.16 um wider and 21.76 um taller than the released
+  one, so the processor's place for a grade copy must grow (integration
+  notes, The 90 MHz grade).
+* The proofs of the grade's lane and CORDIC changes turn the registers that
+  differ between the releases into wires, so those registers' enables are
+  compared only in simulation (record Grade 07).
+* The open items of the 1.2 function hold for the grade too: the scan-order
+  rules, the copy in reset drawing its memories' clock power, the four
+  mutant survivors and the event link's hold.

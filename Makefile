@@ -100,6 +100,8 @@ include eco/eco.mk
 include flow/handoff.mk
 include eco/memclk/memclk.mk
 include eco/deselect/deselect.mk
+include eco/metal/base.mk
+include eco/metal/metal.mk
 include grade90/grade90.mk
 include tools/grade90.mk
 include tools/grade90_proofs.mk
@@ -205,7 +207,7 @@ CI_STEPS := ci-signoff ci-flow check-flow-selftest check-floorplan check-floorpl
 	signoff-early ci-equiv checks checks-selftest eco-kit check-withdrawn-selftest memclk-bench \
 	check-macro-drivers-memclk-selftest deselect-bench check-macro-drivers-deselect-selftest \
 	grade90-place grade90-signoff-early grade90-lane-mac-bench grade90-deselect-bench check-clock-ndr-selftest \
-	grade90-check-macro-drivers-selftest
+	grade90-check-macro-drivers-selftest grade90-cordic-valid grade90-cordic-valid-selftest
 
 # Every step runs, and the last line counts them.
 ci:
@@ -220,7 +222,8 @@ clean-flow:
 # the 90 MHz grade of release 2.0, the sign-off command on each layout, and
 # the project's own checks and proofs on each.
 # Every part runs, and the last line counts them.
-GRADE_SIGNOFF_STEPS := grade90-signoff-run grade90-checks equiv-grade90 grade90-proof-lane grade90-proof-cordic
+GRADE_SIGNOFF_STEPS := grade90-signoff-run grade90-checks equiv-grade90 grade90-proof-lane grade90-proof-cordic \
+	grade90-cordic-valid
 SIGNOFF_STEPS := signoff-run signoff-checks check-floorplan-routed clock-report signoff-eco-run signoff-eco-checks \
 	signoff-memclk-run signoff-memclk-checks signoff-deselect-run signoff-deselect-checks $(GRADE_SIGNOFF_STEPS)
 SIGNOFF_OUT := $(BUILD_DIR)/signoff/kgeo

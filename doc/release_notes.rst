@@ -261,7 +261,12 @@ release's section.
 Open and listed items
 ---------------------
 
-``signoff/pending`` is empty. These items stay open or are listed for the
+``signoff/pending`` holds one item, ``metal_clock_ndr``. Release 1.3 is to
+put ``clknet_1_0_0_clk_reg`` and ``clknet_2_0__f_clk_reg`` back on the
+tree's rule by a metal-only ECO of the 1.2 layout. The best routing trial so
+far leaves 220.23 um of the two nets off the rule, against 358.41 um in 1.2,
+with runs of up to 64.62 um and 12 antenna violations (record Metal 01), so
+1.2 stays the released layout. These items stay open or are listed for the
 processor's top level:
 
 * In release 1.1 a memory stays selected with its clock stopped after each

@@ -61,3 +61,6 @@ grade_08h_every_rule_net_again,finish,0.201,0.000,0.118,0,0,,grade_08_closure_in
 grade_08i_failing_rule_nets_again,finish,0.201,0.000,0.100,0,0,628166,grade_08_closure_in_own_outline
 grade_08j_signoff,signoff,0.456,0.000,0.104,,0,606264,grade_08_closure_in_own_outline
 grade_09a_release_build,signoff,0.456,0.000,0.104,,0,606264,grade_09_release_2_0
+metal_01a_all_held,route,,,,,0,,metal_01_rule_by_routing_trials
+metal_01c_clock_memory_held,route,,,,,0,,metal_01_rule_by_routing_trials
+metal_01d_corridor_guides,route,,,,,0,,metal_01_rule_by_routing_trials

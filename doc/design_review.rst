@@ -457,6 +457,54 @@ port budgets inside the block and the drop.
        height as well as area. The cell ceiling stays at 78,000.
      - the outline named at the grade's freeze; the locked goals follow with
        release 2.0
+   * - 43
+     - Release 1.3: restoring the wide spacing on about 360 um of wire at
+       ``u_att_even``'s south-west corner, where about 350 routed nets share
+       a 70 x 85 um box, makes a free router push neighbours, and a pushed
+       rule net comes back off the rule. With no cell allowed to move there
+       is no fallback.
+     - serious
+     - Every other clock net and every net on a memory pin keeps its wires,
+       the stage fails if any other rule net's wires change, and a round
+       limit that runs out is an error. If routing alone cannot restore the
+       rule, 1.2 stays released and the item is listed after three attempts.
+     - the trials of record Metal 01 hold the 3,470 clock and memory nets as
+       special wires, and the clock report against 1.2 shows no other clock
+       net rerouted; the ECO stage itself is not written yet
+   * - 44
+     - Release 1.3: the frozen check holds each layer in ``layers``
+       unchanged, so naming met1 to met4 there fails at once on the new
+       wires, and naming them only in the reason leaves met5 unchecked. The
+       met4 straps share met4 with signal wires.
+     - serious
+     - ``layers`` holds met5 and via4 as in 1.2, and the local interconnect
+       if the pin vias allow it. A comparison of the special nets of 1.2 and
+       1.3 stands in for the met4 grid.
+     - ``make check-metal-special`` and its bad input (one met4 strap moved
+       by 0.92 um); the configuration ``kgeo_metal`` is not written yet
+   * - 45
+     - Release 1.3: the route and ECO stages repair antennas only with
+       diodes, which a metal-only change cannot add. About 33 um of met2 on
+       the gate side of a memory pin (0.06 um2 of gate in the run-time
+       views) breaks the ratio.
+     - serious
+     - Nets on memory pins keep their wires, the stage checks antennas and
+       stops on any violation, and a repair by routing (a jump to a higher
+       layer) is written and tried on the 1.2 database first.
+     - open: trial D of record Metal 01 left 12 antenna violations, and the
+       repair by routing is not yet written
+   * - 46
+     - Release 1.3: ``make signoff`` rebuilds 1.2 from synthesis, so a
+       changed tool or one different legalization gives a different 1.2,
+       against which 1.3 passes the base and netlist checks while its masks
+       no longer fit the released base.
+     - serious
+     - A digest of the base of 1.2 (die and rows, pins, every component with
+       fill and taps, special nets) is recorded from the 1.2 release build,
+       and the 1.3 stage stops if the rebuild differs.
+     - ``make check-metal-base`` against the digest from a clean build of
+       d9ba95c (the f1cd81a build passes), and its bad inputs (one filler
+       moved by one site, two truncated DEFs)
 
 Checked and found sound
 -----------------------

@@ -1324,6 +1324,51 @@ scale with the clock (about +2.8 mW) and with the added cells (about +1 mW).
 The grade expects about 74 mW, and a drop of about 4.7 mV of the 54 mV
 allowed.
 
+Metal-only ECO (release 1.3)
+----------------------------
+
+Release 1.3 is to put the ``clk_reg`` tree of release 1.2 back on the tree's
+non-default rule, ``CTS_NDR_0``, by a change of wires and vias alone. In the
+1.2 layout two tree nets are off the rule for more than the 6 um allowed at
+a pin:
+
+===========================  ============================  =========  ===========
+net                          driver                        routed um  off rule um
+===========================  ============================  =========  ===========
+``clknet_1_0_0_clk_reg``     ``clkbuf_1_0_0_clk_reg``      286.25     277.00
+``clknet_2_0__f_clk_reg``    ``clkbuf_2_0__f_clk_reg``     140.00     81.41
+===========================  ============================  =========  ===========
+
+Off the rule, a tree wire keeps its width but loses the wide spacing (met2
+0.14 um against 0.64 um, met3 0.30 against 0.705 um, met4 0.30 against
+1.24 um), so it couples to its neighbours like a signal wire. The 1.2 layout
+signed off with them, so the repair is one of margin, not of a failing
+target.
+
+The change is metal-only because the processor's owner holds the 1.2
+layout, and a change that keeps every cell in its place keeps the base
+layers, and a wafer started on them. Every cell of 1.2, fill and taps
+included, keeps its name, master, place and orientation, and the netlist
+stays that of 1.2. The masks that may change are those from the first cut
+above the cells' local interconnect up to met4: mcon, met1, via, met2,
+via2, met3, via3 and met4. The base layers, li1 where the new pin vias allow
+it, via4, met5, the pins, the outline, the memories and the met4 and met5
+power grid stay as in 1.2. No cell is added, removed, resized or moved, so
+there is no repair by buffers, sizing, hold buffers or antenna diodes. An
+antenna violation that a new route makes must be repaired by routing, for
+example a jump to a higher layer near the gate, and timing that moves must
+be recovered by routing alone.
+
+The ECO starts from the 1.2 routed database that ``make deselect`` builds.
+A digest of the base of the 1.2 release build (die and rows, pins, every
+component, special nets) is committed, and the rebuild must equal it. Every
+other clock net and every net on a memory pin keeps its wires, since the
+router would otherwise push them off the rule at ``u_att_even``'s south-west
+corner. Every 1.2 target stands at every corner and in both modes, with the
+same function, latency and throughput. If routing alone cannot restore the
+rule, 1.2 stays the released layout and the item stands pending with its
+best figure. The first trials and their figures are in record Metal 01.
+
 Module boundaries
 -----------------
 

@@ -33,6 +33,13 @@ SRAM_LIBS := $(foreach master,$(SRAM_MASTERS),$(KIT_LIBS)/sky130_sram_macros/lib
 
 # Command lines
 LAYOUT_RUN = $(LAYOUT_TOOL) -no_init -no_splash -exit -threads $(FLOW_THREADS)
+
+# Router options of the metal-only ECO (release 1.3)
+# The stage cures antennas with metal bridges alone, so that no diode or
+# repeater is added. The trials of record Metal 01 routed the two clock nets
+# first, without timing, and left antennas to a check.
+METAL_ROUTE_ARGS := -bridge_antennas
+METAL_TRIAL_ROUTE_ARGS := -skip_antennas -no_timing -first_nets {clknet_1_0_0_clk_reg clknet_2_0__f_clk_reg}
 SIM_RUN = $(SIM_TOOL) sim
 SYNTH_RUN = $(SYNTH_TOOL) --run-record
 
@@ -131,6 +138,13 @@ equiv-deselect: $(BUILD_DIR)/deselect/flow/final.v $(BUILD_DIR)/deselect/rtl/kge
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD_DIR)/deselect/flow/final.v \
 	    EQUIV_RTL_FILES="$(shell python3 -c 'import json; print(" ".join(json.load(open("design_deselect.json"))["files"]))')" \
 	    EQUIV_DIR="$$(cd $(BUILD_DIR) && pwd -P)/deselect/equiv"
+
+# The 1.3 layout against the 1.2 RTL, which it keeps
+.PHONY: equiv-metal
+equiv-metal: $(BUILD_DIR)/metal/final.v $(BUILD_DIR)/deselect/rtl/kgeo.sv
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD_DIR)/metal/final.v \
+	    EQUIV_RTL_FILES="$(shell python3 -c 'import json; print(" ".join(json.load(open("design_deselect.json"))["files"]))')" \
+	    EQUIV_DIR="$$(cd $(BUILD_DIR) && pwd -P)/metal/equiv"
 
 # The 1.1 layout must not be proved equal to the 1.2 RTL.
 .PHONY: equiv-deselect-selftest

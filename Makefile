@@ -102,6 +102,8 @@ include eco/memclk/memclk.mk
 include eco/deselect/deselect.mk
 include eco/metal/base.mk
 include eco/metal/metal.mk
+include eco/metal/spacing.mk
+include eco/metal/checks.mk
 include grade90/grade90.mk
 include tools/grade90.mk
 include tools/grade90_proofs.mk
@@ -225,7 +227,8 @@ clean-flow:
 GRADE_SIGNOFF_STEPS := grade90-signoff-run grade90-checks equiv-grade90 grade90-proof-lane grade90-proof-cordic \
 	grade90-cordic-valid
 SIGNOFF_STEPS := signoff-run signoff-checks check-floorplan-routed clock-report signoff-eco-run signoff-eco-checks \
-	signoff-memclk-run signoff-memclk-checks signoff-deselect-run signoff-deselect-checks $(GRADE_SIGNOFF_STEPS)
+	signoff-memclk-run signoff-memclk-checks signoff-deselect-run signoff-deselect-checks signoff-metal-run \
+	signoff-metal-checks $(GRADE_SIGNOFF_STEPS)
 SIGNOFF_OUT := $(BUILD_DIR)/signoff/kgeo
 
 define run_steps
@@ -240,7 +243,7 @@ define run_steps
 endef
 
 .PHONY: signoff signoff-run signoff-checks
-signoff: gds eco memclk deselect grade90-gds
+signoff: gds eco memclk deselect metal grade90-gds
 	$(call run_steps,$(SIGNOFF_STEPS))
 
 signoff-run:

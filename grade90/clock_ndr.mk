@@ -21,5 +21,7 @@ check-clock-ndr-selftest:
 	$(call expect_check_failure,clock_ndr_dropped,$(CLOCK_NDR) --def tests/cases/clock_ndr_dropped.def \
 		--compare tests/cases/clock_ndr_good.def --require-rule,^FAIL )
 	$(call expect_check_failure,clock_ndr_tapered,$(CLOCK_NDR) --def tests/cases/clock_ndr_tapered.def --require-rule,^FAIL )
+	$(call expect_check_failure,clock_ndr_moved,$(CLOCK_NDR) --def tests/cases/clock_ndr_moved.def \
+		--compare tests/cases/clock_ndr_good.def --require-rule --allow-rerouted clk_core,^FAIL )
 	$(call expect_check_failure,clock_ndr_unparsed,$(CLOCK_NDR) --def tests/cases/clock_ndr_unparsed.def,^FAIL )
 	$(call expect_check_failure,clock_ndr_truncated,$(CLOCK_NDR) --def tests/cases/clock_ndr_truncated.def,^FAIL )

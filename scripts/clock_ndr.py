@@ -540,6 +540,19 @@ def rule_failures(layout, required, tolerance):
     return failures
 
 
+def rerouted_failures(before, after, allowed):
+    failures = [f"FAIL {name} is not a clock net of the layout" for name in allowed
+                if name not in after.clock_nets()]
+    old_clocks = before.clock_nets()
+    new_clocks = after.clock_nets()
+    for name in sorted(set(old_clocks) & set(new_clocks)):
+        if name in allowed or old_clocks[name].rule is None:
+            continue
+        if old_clocks[name].shapes != new_clocks[name].shapes:
+            failures.append(f"FAIL {name} has the rule and its wires changed")
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True, help="routed DEF")
@@ -549,6 +562,9 @@ def main():
                              "and on an off-rule run longer than the tolerance")
     parser.add_argument("--tolerance", type=float, default=PIN_ACCESS_TOLERANCE,
                         help="longest off-rule run allowed, um (default %(default)s)")
+    parser.add_argument("--allow-rerouted", metavar="NET", action="append", default=[],
+                        help="with --compare and --require-rule, a rule net whose wires may change; "
+                             "any other rule net with changed wires fails")
     parser.add_argument("--lef", action="append", default=[], help="technology LEF, for via layers")
     parser.add_argument("--out", help="report file")
     args = parser.parse_args()
@@ -569,6 +585,8 @@ def main():
         required = {name: before.nets[name].rule for name in common if before.nets[name].rule is not None}
 
     failures = rule_failures(after, required, args.tolerance) if args.require_rule else []
+    if before is not None and args.require_rule and args.allow_rerouted:
+        failures += rerouted_failures(before, after, args.allow_rerouted)
     if failures:
         lines += [""] + failures
     text = "\n".join(lines) + "\n"

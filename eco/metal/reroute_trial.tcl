@@ -78,8 +78,7 @@ if {$::env(GUIDES) ne ""} {
         $::env(TRIAL_DIR)/guides_corridor.txt
     read_guides $::env(TRIAL_DIR)/guides_corridor.txt
 }
-detailed_route -output_drc $::env(TRIAL_DIR)/route_drc.rpt -droute_end_iter 64 -verbose 1 -skip_antennas \
-    -no_timing -first_nets $reroute
+detailed_route -output_drc $::env(TRIAL_DIR)/route_drc.rpt -droute_end_iter 64 -verbose 1 {*}$::env(TRIAL_ROUTE_ARGS)
 puts "router violations: [detailed_route_num_drvs]"
 puts "antenna violations: [check_antennas -report_file $::env(TRIAL_DIR)/antenna.rpt]"
 

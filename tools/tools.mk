@@ -39,6 +39,7 @@ LAYOUT_RUN = $(LAYOUT_TOOL) -no_init -no_splash -exit -threads $(FLOW_THREADS)
 # repeater is added. The trials of record Metal 01 routed the two clock nets
 # first, without timing, and left antennas to a check.
 METAL_ROUTE_ARGS := -bridge_antennas
+METAL_UNCURED_ROUTE_ARGS := -skip_antennas
 METAL_TRIAL_ROUTE_ARGS := -skip_antennas -no_timing -first_nets {clknet_1_0_0_clk_reg clknet_2_0__f_clk_reg}
 SIM_RUN = $(SIM_TOOL) sim
 SYNTH_RUN = $(SYNTH_TOOL) --run-record

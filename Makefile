@@ -103,6 +103,7 @@ include eco/deselect/deselect.mk
 include eco/metal/base.mk
 include eco/metal/metal.mk
 include eco/metal/spacing.mk
+include eco/metal/gds_diff.mk
 include eco/metal/checks.mk
 include grade90/grade90.mk
 include tools/grade90.mk

@@ -41,7 +41,7 @@ rcx = "build/eco/kit/rcx/rules.openrcx.sky130A.min.calibre"
 start = "build/metal/start/deselect.odb"
 keep = ["netlist", "base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["met5", "via4"]
-reason = "the two clk_reg tree nets clknet_1_0_0_clk_reg and clknet_2_0__f_clk_reg get new wires on the tree's rule on met1 to met4, and the signal nets near them are routed again (build/metal/changed_nets.txt), which changes wires and vias on li1, met1, met2, met3 and met4 and the contacts, vias, via2 and via3 between them; the local interconnect is not held, since the signal nets routed again reach their pins by new contacts"
+reason = "the two clk_reg tree nets clknet_1_0_0_clk_reg and clknet_2_0__f_clk_reg get new wires on the tree's rule, and the signal nets near them are routed again (build/metal/changed_nets.txt), which changes wires and vias on met1, met2, met3 and met4, the vias via, via2 and via3 between them, and the contacts from li1 to met1; li1 is not held here, since the 134 new contacts count as li1 changes, although their li1 pads lie within the cells' pins and the li1 layer of the GDS equals that of 1.2 (make metal-gds-diff)"
 
 # Modes
 [[mode]]

@@ -62,13 +62,13 @@ metal-bench-figures:
 		echo "$${log#$(METAL_SIGNOFF_OUT)/}: $$figures"; \
 	done
 
-METAL_CHECK_STEPS := clock-ndr-metal check-metal-special check-metal-spacing check-withdrawn-metal check-floorplan-metal \
-	clock-report-metal check-xstate-metal check-scan-metal check-macro-drivers-metal check-macro-drivers-deselect-selftest \
-	memory-timing-metal scan-tables-metal scan-tables-selftest scan-tables-selftest-memclk deselect-bench \
-	metal-bench-figures equiv-metal equiv-deselect-selftest metal-selftests
+METAL_CHECK_STEPS := clock-ndr-metal check-metal-special check-metal-spacing metal-gds-diff check-withdrawn-metal \
+	check-floorplan-metal clock-report-metal check-xstate-metal check-scan-metal check-macro-drivers-metal \
+	check-macro-drivers-deselect-selftest memory-timing-metal scan-tables-metal scan-tables-selftest \
+	scan-tables-selftest-memclk deselect-bench metal-bench-figures equiv-metal equiv-deselect-selftest metal-selftests
 
 metal-selftests: check-metal-base-selftest check-metal-special-selftest check-metal-spacing-selftest \
-	check-clock-ndr-selftest
+	check-clock-ndr-selftest metal-gds-diff-selftest metal-antenna-selftest
 
 signoff-metal-checks: metal
 	$(call run_steps,$(METAL_CHECK_STEPS))
@@ -97,3 +97,18 @@ $(eval $(call handoff_layout,metal))
 .PHONY: handoff-metal check-views-metal
 handoff: handoff-metal
 check-views: check-views-metal
+
+# Close-ups of u_att_even's south-west corner, before and after
+# The pictures of record Metal 02 are these two, copied into runs/.
+METAL_CLOSEUP = klayout -zz -r scripts/closeup_image.py -rd lefs="$(ECO_LEF_FILES)" -rd nets="$(METAL_NETS)" \
+	-rd area="45 715 145 985" -rd pixels=500
+
+.PHONY: image-metal-closeup
+image-metal-closeup: $(METAL_DIR)/closeup_1_2.png $(METAL_DIR)/closeup_1_3.png
+
+$(METAL_DIR)/closeup_1_2.png: $(DESELECT_FLOW_DIR)/final.def scripts/closeup_image.py
+	@mkdir -p $(@D)
+	$(METAL_CLOSEUP) -rd def=$< -rd out=$@
+
+$(METAL_DIR)/closeup_1_3.png: $(METAL_DIR)/final.def scripts/closeup_image.py
+	$(METAL_CLOSEUP) -rd def=$< -rd out=$@

@@ -78,6 +78,21 @@ $(METAL_DIR)/kgeo.gds: $(METAL_DIR)/final.def scripts/stream_gds.py $(ECO_KIT_FI
 		|| { tail -n 20 $(METAL_LOG_DIR)/gds.log; exit 1; }
 	@tail -n 1 $(METAL_LOG_DIR)/gds.log
 
+# Antenna cure, tried on the 1.2 database
+# The stage with the router's antenna cure left out must stop at its own
+# antenna check. This shows the check failing on a bad layout, and that the
+# cure is what mends the new routes.
+.PHONY: metal-antenna-selftest
+metal-antenna-selftest: $(DESELECT_FINAL_VIEWS) $(ECO_COMMON) eco/metal/metal.tcl eco/metal/route.txt
+	@mkdir -p $(METAL_DIR)/antenna_selftest
+	@if $(METAL_ENV) ECO_RESULTS_DIR=$(METAL_DIR)/antenna_selftest ECO_REPORTS_DIR=$(METAL_DIR)/antenna_selftest \
+		METAL_ROUTE_ARGS="$(METAL_UNCURED_ROUTE_ARGS)" $(LAYOUT_RUN) eco/metal/metal.tcl \
+		> $(METAL_DIR)/antenna_selftest/metal.log 2>&1; then \
+		echo "metal-antenna-selftest: the stage passed without the antenna cure"; exit 1; fi
+	@grep 'break the antenna rule' $(METAL_DIR)/antenna_selftest/metal.log || { \
+		tail -n 20 $(METAL_DIR)/antenna_selftest/metal.log; echo "metal-antenna-selftest: the stage stopped for another reason"; exit 1; }
+	@echo "metal-antenna-selftest: the stage stops without the cure, as it should"
+
 # Start of the comparison with the 1.2 layout
 $(METAL_DIR)/start/deselect.odb: $(DESELECT_FLOW_DIR)/final.def eco/frozen_start.tcl $(ECO_KIT_FILES) $(KIT_FILES)
 	@mkdir -p $(@D)

@@ -468,9 +468,12 @@ port budgets inside the block and the drop.
        the stage fails if any other rule net's wires change, and a round
        limit that runs out is an error. If routing alone cannot restore the
        rule, 1.2 stays released and the item is listed after three attempts.
-     - the trials of record Metal 01 hold the 3,470 clock and memory nets as
-       special wires, and the clock report against 1.2 shows no other clock
-       net rerouted; the ECO stage itself is not written yet
+     - ``make metal`` holds the 3,472 clock and memory nets as special
+       wires, draws the two nets from its route file, and fails on a router
+       violation left after 64 rounds and, by ``scripts/clock_ndr.py
+       --allow-rerouted``, on any other rule net with changed wires (bad
+       input ``clock_ndr_moved``); record Metal 02: no other clock net
+       rerouted, 2.01 and 2.33 um off the rule at the pins
    * - 44
      - Release 1.3: the frozen check holds each layer in ``layers``
        unchanged, so naming met1 to met4 there fails at once on the new
@@ -480,8 +483,12 @@ port budgets inside the block and the drop.
      - ``layers`` holds met5 and via4 as in 1.2, and the local interconnect
        if the pin vias allow it. A comparison of the special nets of 1.2 and
        1.3 stands in for the met4 grid.
-     - ``make check-metal-special`` and its bad input (one met4 strap moved
-       by 0.92 um); the configuration ``kgeo_metal`` is not written yet
+     - ``kgeo_metal`` holds met5 and via4 and keeps the netlist, base
+       layers, clock tree, ports, pins, pin order and outline (frozen check
+       passed, record Metal 02); ``make check-metal-special`` runs in the
+       stage, with its bad input (one met4 strap moved by 0.92 um). li1 is
+       not held, since signal nets routed again reach their pins by new
+       contacts
    * - 45
      - Release 1.3: the route and ECO stages repair antennas only with
        diodes, which a metal-only change cannot add. About 33 um of met2 on
@@ -491,8 +498,11 @@ port budgets inside the block and the drop.
      - Nets on memory pins keep their wires, the stage checks antennas and
        stops on any violation, and a repair by routing (a jump to a higher
        layer) is written and tried on the 1.2 database first.
-     - open: trial D of record Metal 01 left 12 antenna violations, and the
-       repair by routing is not yet written
+     - the stage's router cures antennas with metal bridges alone, and the
+       stage stops on any antenna violation and on any cell change. ``make
+       metal-antenna-selftest`` runs the stage on the 1.2 database without
+       the cure, and it stops with 13 nets over the ratio; with the cure 0
+       (record Metal 02)
    * - 46
      - Release 1.3: ``make signoff`` rebuilds 1.2 from synthesis, so a
        changed tool or one different legalization gives a different 1.2,
@@ -503,8 +513,9 @@ port budgets inside the block and the drop.
        fill and taps, special nets) is recorded from the 1.2 release build,
        and the 1.3 stage stops if the rebuild differs.
      - ``make check-metal-base`` against the digest from a clean build of
-       d9ba95c (the f1cd81a build passes), and its bad inputs (one filler
-       moved by one site, two truncated DEFs)
+       d9ba95c, and its bad inputs (one filler moved by one site, two
+       truncated DEFs); ``make metal`` runs the check before the stage and
+       checks the 1.3 layout's base against the same digest after it
 
 Checked and found sound
 -----------------------

@@ -1327,7 +1327,7 @@ allowed.
 Metal-only ECO (release 1.3)
 ----------------------------
 
-Release 1.3 is to put the ``clk_reg`` tree of release 1.2 back on the tree's
+Release 1.3 puts the ``clk_reg`` tree of release 1.2 back on the tree's
 non-default rule, ``CTS_NDR_0``, by a change of wires and vias alone. In the
 1.2 layout two tree nets are off the rule for more than the 6 um allowed at
 a pin:
@@ -1349,25 +1349,31 @@ The change is metal-only because the processor's owner holds the 1.2
 layout, and a change that keeps every cell in its place keeps the base
 layers, and a wafer started on them. Every cell of 1.2, fill and taps
 included, keeps its name, master, place and orientation, and the netlist
-stays that of 1.2. The masks that may change are those from the first cut
-above the cells' local interconnect up to met4: mcon, met1, via, met2,
-via2, met3, via3 and met4. The base layers, li1 where the new pin vias allow
-it, via4, met5, the pins, the outline, the memories and the met4 and met5
-power grid stay as in 1.2. No cell is added, removed, resized or moved, so
-there is no repair by buffers, sizing, hold buffers or antenna diodes. An
-antenna violation that a new route makes must be repaired by routing, for
-example a jump to a higher layer near the gate, and timing that moves must
-be recovered by routing alone.
+stays that of 1.2. The masks that may change are those of the routing from
+the local interconnect up to met4: li1, mcon, met1, via, met2, via2, met3,
+via3 and met4. li1 changes only where a signal net that is routed again
+reaches its pin by a new contact. The base layers, via4, met5, the pins,
+the outline, the memories and the power grid on met4 and met5 stay as in
+1.2. No cell is added, removed, resized or moved, so there is no repair by
+buffers, sizing, hold buffers or antenna diodes. An antenna violation that a
+new route makes is repaired by routing (a metal bridge to a higher layer
+near the gate), and timing that moves must be recovered by routing alone.
 
-The ECO starts from the 1.2 routed database that ``make deselect`` builds.
-A digest of the base of the 1.2 release build (die and rows, pins, every
-component, special nets) is committed, and the rebuild must equal it. Every
-other clock net and every net on a memory pin keeps its wires, since the
-router would otherwise push them off the rule at ``u_att_even``'s south-west
-corner. Every 1.2 target stands at every corner and in both modes, with the
-same function, latency and throughput. If routing alone cannot restore the
-rule, 1.2 stays the released layout and the item stands pending with its
-best figure. The first trials and their figures are in record Metal 01.
+The router could not keep the rule in the 80 um strip west of
+``u_att_even``, where the memory's pins and other tree nets leave no room,
+and three trials of routing the nets again left 220 um or more off the rule
+(record Metal 01). Release 1.3 therefore draws the two nets' wires from a
+route file (``eco/metal/route.txt``): met4 columns east of the VSS strap at
+x = 51.72 um, met3 rows midway between the straps' via pads below the
+memory, and stubs off the rule only at the five cell pins. The signal nets
+within the rule's spacing of the new wires are routed again, with every
+clock net and every net on a memory pin held. The stage checks the rebuilt
+1.2 base against the committed digest of the 1.2 release build before it
+starts, and after it the rule against 1.2 (no other rule net's wires
+changed, no run off the rule longer than 6 um), the rule's spacing around
+the new wires, the base and the power grid against 1.2, antennas, and every
+target at every corner and in both modes, with the same function, latency
+and throughput. The figures are in record Metal 02.
 
 Module boundaries
 -----------------

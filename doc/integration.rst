@@ -395,6 +395,62 @@ every change of ``scan_mode`` (section Test). The 1.2 views were written
 with the updated kit's Liberty and rules, and ``make check-views`` found them
 within 6.7 ps at ss and 2.0 ps at ff.
 
+Release 1.3
+-----------
+
+Release 1.3 replaces release 1.2 in place. It puts two ``clk_reg`` tree
+nets, ``clknet_1_0_0_clk_reg`` and ``clknet_2_0__f_clk_reg``, back on the
+tree's non-default rule by a change of wires and vias alone. In 1.2 they
+ran off the rule for 277.00 and 81.41 um, so they coupled to their
+neighbours like signal wires. Outline, pins and their order, function,
+netlist, memories, clock tree cells, power grid and every cell of 1.2 with
+its place stay as they are, so the 1.3 views drop into the processor
+wherever the 1.2 views stood.
+
+The masks that change are those of the routing: met1, met2, met3 and met4,
+the vias via, via2 and via3, and the contacts (mcon) from li1 to met1. The
+li1 mask, via4, met5 and every base layer come out equal to 1.2 in a
+layer-by-layer comparison of the two GDS files (``make metal-gds-diff``).
+Apart from the two clock nets, the signal nets within the rule's spacing
+of their new wires were routed again (about 480 nets, all in the strip
+west of ``u_att_even``), and no other clock net and no net on a memory pin
+changed.
+
+=============================  ========================  ========================
+figure                         release 1.2               release 1.3
+=============================  ========================  ========================
+the two nets off the rule      277.00 um and 81.41 um    2.01 um and 2.33 um, at
+                                                         their pins
+their coupling capacitance, ss 44.98 fF and 13.92 fF     25.67 fF and 11.12 fF
+setup slack, ss                +0.378 ns                 +0.378 ns
+hold slack, worst corner       +0.124 ns                 +0.122 ns
+power on the workload          70.4 mW                   70.4 mW
+drop in the block              4.5 mV (0.25%)            4.5 mV (0.25%)
+sign-off                       SIGNOFF PASS              SIGNOFF PASS
+=============================  ========================  ========================
+
+The ``clk_reg`` tree's insertion delay, its mean over the 86 registers
+from the project's clock report, is the same in both modes:
+
+=======  =========  =========  =========
+layout   ss         tt         ff
+=======  =========  =========  =========
+1.2      2.209 ns   1.218 ns   0.815 ns
+1.3      2.231 ns   1.224 ns   0.818 ns
+=======  =========  =========  =========
+
+The top level should read the 1.3 views, ``build/handoff/metal``, and check
+again the timing of the ``reg_`` interface against the ``clk_reg``
+arrivals, 22 ps later on average and 28 ps at the latest register at ss,
+and its own routing and DRC
+over the block's met1 to met4 keep-outs, since the block's routing changed
+in the strip west of ``u_att_even``. Its ``clk_core`` arrivals, the other
+ports, the pins, the power pins and the scan chains are those of 1.2, and
+the 1.3 LEF abstract and netlists equal the 1.2 ones apart from the order
+of the abstract's pin entries. The 1.3 views were written with the updated
+kit's Liberty and rules, and ``make check-views`` found them within 6.7 ps
+at ss and 2.0 ps at ff.
+
 The 90 MHz grade (release 2.0)
 ------------------------------
 

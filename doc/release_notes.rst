@@ -12,6 +12,7 @@ release  configuration                 sign-off configuration            built f
 1.0      ECO onto the kit update       ``signoff/kgeo_eco.toml``         the frozen routed layout
 1.1      memory clock gates            ``signoff/kgeo_memclk.toml``      the ECO's routed layout
 1.2      memory deselect               ``signoff/kgeo_deselect.toml``    the 1.1 routed layout
+1.3      clock rule, metal-only ECO    ``signoff/kgeo_metal.toml``       the 1.2 routed layout
 2.0      90 MHz grade                  ``signoff/kgeo_90.toml``          its own RTL, from synthesis
 =======  ============================  ================================  ===========================
 
@@ -101,6 +102,33 @@ netlist with the same registers and enables, and ``make equiv-deselect``
 proves the routed netlist equal to the 1.2 RTL in full, with ``scan_en`` and
 ``scan_mode`` held low. CI runs the unit testbench of the memory deselect
 with five seeds.
+
+Release 1.3
+-----------
+
+Release 1.3 leaves the other releases unchanged and replaces the 1.2 layout
+in place. It puts ``clknet_1_0_0_clk_reg`` and ``clknet_2_0__f_clk_reg``, two
+``clk_reg`` tree nets that ran off the tree's non-default rule for 277.00
+and 81.41 um in 1.2, back on the rule by a metal-only ECO. The netlist, the
+RTL (that of 1.2) and every cell of 1.2 with its place are kept, so the
+base layers are too. ``make metal`` checks the rebuilt 1.2 base against the
+digest of the 1.2 release build (``eco/metal/base_1_2.digest``), draws the
+two nets from ``eco/metal/route.txt``, routes the signal nets in their way
+again with every clock and memory net held, and checks the result against
+1.2 (record Metal 02). In 1.3 the two nets are off the rule only at their
+pins, for 2.01 and 2.33 um, the first net's coupling capacitance at ss
+falls from 44.98 to 25.67 fF, and the functional mode's setup and hold
+slacks stay within 6 ps of 1.2 at every corner. The trials before it are
+in record Metal 01.
+
+The layout keeps the outline, pins, macros, grid, clock tree and all cells
+of 1.2. ``kgeo_metal`` holds met5 and via4 and keeps the netlist, base
+layers, clock tree, ports, pins, pin order and outline. Since the met4
+straps share met4 with signal wires, ``make check-metal-special`` compares
+the special nets with 1.2 in their place. ``make metal-gds-diff`` finds
+only mcon to met4 changed in the GDS. ``make equiv-metal`` proves the routed
+netlist equal to the 1.2 RTL. Sign-off does not judge the rule's spacing,
+so ``make check-metal-spacing`` measures it around the two nets.
 
 Release 2.0
 -----------
@@ -261,12 +289,7 @@ release's section.
 Open and listed items
 ---------------------
 
-``signoff/pending`` holds one item, ``metal_clock_ndr``. Release 1.3 is to
-put ``clknet_1_0_0_clk_reg`` and ``clknet_2_0__f_clk_reg`` back on the
-tree's rule by a metal-only ECO of the 1.2 layout. The best routing trial so
-far leaves 220.23 um of the two nets off the rule, against 358.41 um in 1.2,
-with runs of up to 64.62 um and 12 antenna violations (record Metal 01), so
-1.2 stays the released layout. These items stay open or are listed for the
+``signoff/pending`` is empty. These items stay open or are listed for the
 processor's top level:
 
 * In release 1.1 a memory stays selected with its clock stopped after each
@@ -295,13 +318,19 @@ processor's top level:
 * Some clock nets left the tree's non-default rule (record Clock NDR 01,
   clean build of commit 49427eb, ``make clock-ndr-releases``). Release 1.1's
   incremental route took ``clknet_1_0_0_clk_reg`` wholly off the rule,
-  283.80 um (0.85 um before), with 142 um of its met4 moved to met2. Release
-  1.2 took 5.8 um more of ``clknet_2_0__f_clk_reg`` off it (81.41 um). The
-  frozen layout already had ``clknet_2_0__f_clk_reg`` off the rule for
-  146 um from its first route. These are the only tree-rule nets with runs
-  over 6 um off the rule in the four 1.x layouts, and all four signed off
-  with them. The grade's clock report passes (longest run 2.23 um, record
-  Grade 08, commit 82daa31), since its finish stage routes such nets again.
+  283.80 um (0.85 um before), and release 1.2 took 5.8 um more of
+  ``clknet_2_0__f_clk_reg`` off it (81.41 um, 146 um of it from the frozen
+  layout's first route). Releases 1.0 to 1.2 keep them, since their layouts
+  stay as they are. Release 1.3 puts both back on the rule (record Metal
+  02), and the grade's clock report passes (longest run 2.23 um, record
+  Grade 08, commit 82daa31).
+* In release 1.3 the two nets' wires are drawn by the route file, not found
+  by the router, so a later change of the 1.2 layout around them needs the
+  route file checked again. ``make metal`` stops on a router violation or
+  a rule net changed, and the spacing check of ``make signoff`` on a shape
+  of another net within the rule's spacing. Sign-off does not judge the
+  rule's spacing, and the project's spacing check covers only the two
+  nets.
 * The grade's die is 44.16 um wider and 21.76 um taller than the released
   one, so the processor's place for a grade copy must grow (integration
   notes, The 90 MHz grade).

@@ -499,6 +499,49 @@ These are not covered, and stand as listed weaknesses:
   against runs, an edge passed by a stale ``csb_last``, the missing access
   on the last edge before the entry, and a read that is never compared.
 
+Release 1.3
+-----------
+
+Release 1.3 keeps the 1.2 RTL and netlist and changes wires alone, so the
+locked testbench, the memory deselect bench and its six faults run as for
+1.2, and the gate-level runs of sign-off use the 1.3 routed netlist. The
+checks of our own that are new in 1.3 look at the layout, each with its bad
+input:
+
+=================================  ===============================================  ==========================================
+check                              what it compares                                 bad input, and how it fails
+=================================  ===============================================  ==========================================
+``make check-metal-base``          the rebuilt 1.2 layout, and the 1.3 layout,      one filler moved by one site, two
+                                   with the digest of the 1.2 release build (die,   truncated DEFs
+                                   rows, pins, components, special nets)
+``make check-metal-special``       the special nets of 1.3 with those of 1.2        one met4 strap moved by 0.92 um
+``make clock-ndr-metal``           every rule net against 1.2: no run off the rule  ``clock_ndr_moved``: another rule net's
+                                   over 6 um, no other rule net with new wires      wire moved by 5 nm
+``make check-metal-spacing``       every shape of the two nets that claims the      a signal wire 0.40 um from a met4 rule
+                                   rule against all other shapes on its layer       wire; a truncated DEF; a missing net
+``make metal-gds-diff``            the 1.2 and 1.3 GDS, layer by layer             a poly square added; a missing file or
+                                                                                    top cell
+``make metal-antenna-selftest``    the stage's own antenna check                    the stage without the antenna cure
+                                                                                    stops with 13 nets over the ratio
+=================================  ===============================================  ==========================================
+
+``make equiv-metal`` proves the 1.3 routed netlist equal to the 1.2 RTL, and
+``make equiv-deselect-selftest`` stands as its bad input. The other checks
+run on 1.3 as on 1.2 (four-state, scan shift, memory drivers, memory timing,
+scan tables, floorplan, withdrawn cells and the clock report). Figures are
+in record Metal 02.
+
+These are not covered, and stand as listed weaknesses:
+
+* The spacing check measures only the two nets. The other 58 rule nets are
+  held to their 1.2 wires by the rule comparison, not measured.
+* The spacing check treats every shape by its rectangle and Euclidean
+  distance. It knows no wide-metal or end-of-line rule of the rule's own,
+  which ``CTS_NDR_0`` does not have either.
+* The GDS comparison lets li1 change, since each new contact is a via cell
+  with an li1 pad. An li1 pad outside a pin would show in the report's li1
+  XOR (0 um2 in 1.3) but would not fail the check.
+
 The 90 MHz grade (release 2.0)
 ------------------------------
 

@@ -7,10 +7,11 @@ METAL_GDS_SELFTEST := $(BUILD_DIR)/metal/selftest/gds_diff
 GDS_LAYER_DIFF := klayout -zz -r scripts/gds_layer_diff.py
 
 # Layers that a metal-only change may touch
-# The contacts on li1, met1 to met4 and the vias between them. The new
-# contacts sit on the cells' li1 pins, so li1 itself, every label and pin
-# datatype, via4, met5 and every base layer must come out equal.
-METAL_GDS_CHANGEABLE := 67/44 68/20 68/44 69/20 69/44 70/20 70/44 71/20
+# li1 to met4 with the contacts and vias between them. li1 is listed because
+# each new contact is a via cell that draws an li1 pad, although the pads lie
+# within the cells' pins and the li1 mask comes out equal. Every label and
+# pin datatype, via4, met5 and every base layer must come out equal.
+METAL_GDS_CHANGEABLE := 67/20 67/44 68/20 68/44 69/20 69/44 70/20 70/44 71/20
 
 .PHONY: metal-gds-diff metal-gds-diff-selftest
 

@@ -79,3 +79,19 @@ kgeo_memclk,setup_slack_ns,0.378138
 kgeo_memclk,synth_cells,43419
 kgeo_memclk,timed_endpoints,34422
 kgeo_memclk,wire_length_um,2.63181e+06
+kgeo_metal,bench_cycles_per_event,20
+kgeo_metal,bench_latency_cycles,100
+kgeo_metal,bench_position_error_m,92.5
+kgeo_metal,cell_area_um2,599800
+kgeo_metal,core_area_um2,3.06281e+06
+kgeo_metal,die_area_um2,3.14215e+06
+kgeo_metal,excepted_endpoints,338
+kgeo_metal,exceptions,11
+kgeo_metal,hold_slack_ns,0.122323
+kgeo_metal,max_delays_ns,12.5
+kgeo_metal,period_ns,12.5
+kgeo_metal,power_mw,70.415
+kgeo_metal,setup_slack_ns,0.377685
+kgeo_metal,synth_cells,43427
+kgeo_metal,timed_endpoints,34454
+kgeo_metal,wire_length_um,2.64031e+06

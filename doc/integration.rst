@@ -444,8 +444,10 @@ again the timing of the ``reg_`` interface against the ``clk_reg``
 arrivals, 22 ps later on average and 28 ps at the latest register at ss,
 and its own routing and DRC
 over the block's met1 to met4 keep-outs, since the block's routing changed
-in the strip west of ``u_att_even``. Its ``clk_core`` arrivals, the other
-ports, the pins, the power pins and the scan chains are those of 1.2, and
+in the strip west of ``u_att_even``. Its ``clk_core`` arrivals at the ports,
+the pins, the power pins and the scan chains are those of 1.2 (inside the
+block, ``u_att_even``'s clock comes up to 70 ps later at ss, with its hold
+still met), and
 the 1.3 LEF abstract and netlists equal the 1.2 ones apart from the order
 of the abstract's pin entries. The 1.3 views were written with the updated
 kit's Liberty and rules, and ``make check-views`` found them within 6.7 ps

@@ -83,3 +83,6 @@ antennas by a jump to met4 near each gate. Not done yet: the ECO stage
 (``make metal``), its extraction and timing, the sign-off configuration
 ``kgeo_metal``, the project's checks on a 1.3 layout, the hand-off views and
 the 1.3 release run.
+
+Record Metal 02 followed: the two nets' wires drawn from a route file along
+the free met4 columns and met3 rows, which puts them back on the rule.

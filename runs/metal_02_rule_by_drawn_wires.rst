@@ -132,6 +132,14 @@ shift  ff      +11.644    +11.654    setup ``core_rdata[31]`` to ``reg_rdata[31]
 shift  ff      +0.133     +0.133     hold ``u_result.g_entry[5].data[29]`` to ``g_entry[3]``
 =====  ======  =========  =========  ===============================================================
 
+The project's clock report also shows the ``clk_core`` clock of
+``u_att_even`` 70 ps later at ss (4.099 against 4.029 ns, 43 ps at tt, 24 ps
+at ff), the latest of the memories' clocks in both layouts. Its branch is
+held, but signal nets routed again now run beside it (``clknet_10_0_0_clk_core``
+rose from 10.7 to 14.6 fF in the stage's extraction). The memory's input
+hold at ss falls from 0.292 to 0.283 ns in the memory timing report, and
+sign-off's own extraction moves the hold slack into it by 6 ps only.
+
 The worst paths are those of 1.2 except for the ff setup path, whose
 start moved from ``u_attitude.sample_state[1]`` to ``att_valid`` by 1 ps.
 Power is 70.42 mW against 70.41, drop 4.48 mV (0.25%) in both, and clock

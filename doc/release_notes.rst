@@ -21,8 +21,8 @@ of the commit named for them, and from the release runs made with
 ``--release`` on the same layouts. Each figure below names the record of
 that run and the commit that its layouts were built from. The 1.0, 1.1 and
 1.2 figures were the same in every later build (records Sign-off 04 to
-Sign-off 06 and Grade 09). All five configurations ended in SIGNOFF PASS in
-their release runs, and the project's own checks passed on all five layouts.
+Sign-off 07 and Grade 09). All six configurations ended in SIGNOFF PASS in
+their release runs, and the project's own checks passed on all six layouts.
 
 Release 1.0
 -----------
@@ -115,11 +115,13 @@ base layers are too. ``make metal`` checks the rebuilt 1.2 base against the
 digest of the 1.2 release build (``eco/metal/base_1_2.digest``), draws the
 two nets from ``eco/metal/route.txt``, routes the signal nets in their way
 again with every clock and memory net held, and checks the result against
-1.2 (record Metal 02). In 1.3 the two nets are off the rule only at their
-pins, for 2.01 and 2.33 um, the first net's coupling capacitance at ss
-falls from 44.98 to 25.67 fF, and the functional mode's setup and hold
-slacks stay within 6 ps of 1.2 at every corner. The trials before it are
-in record Metal 01.
+1.2 (record Metal 02). Its figures come from the clean ``make signoff`` of
+commit 8e9eaaf, which rebuilt all six layouts and reproduced the 1.3 DEF of
+record Metal 02 byte for byte (record Sign-off 07). In 1.3 the two nets
+are off the rule only at their pins, for 2.01 and 2.33 um, the first net's
+coupling capacitance at ss falls from 44.98 to 25.67 fF, and the functional
+mode's setup and hold slacks stay within 6 ps of 1.2 at every corner. The
+trials before it are in record Metal 01.
 
 The layout keeps the outline, pins, macros, grid, clock tree and all cells
 of 1.2. ``kgeo_metal`` holds met5 and via4 and keeps the netlist, base

@@ -155,6 +155,24 @@ class LefReader:
     def where(self):
         return f"{self.path}:{self.tokens[self.position - 1][1]}"
 
+    def block(self, name, label):
+        """First words of a block's statements, up to END and its name."""
+        while True:
+            word = self.take()
+            if word == "END":
+                if self.take() != name:
+                    self.fail(f"{label} not closed")
+                return
+            yield word
+
+    def rect(self, words):
+        """The rectangle of a RECT statement, lower left corner first."""
+        values = words[3:] if words[1] == "MASK" else words[1:]
+        if len(values) != 4:
+            return None
+        x1, y1, x2, y2 = (self.technology.length(value, self.where()) for value in values)
+        return (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))
+
     def read(self):
         while self.position < len(self.tokens):
             word = self.take()
@@ -182,12 +200,7 @@ class LefReader:
         technology = self.technology
         kind = None
         width = None
-        while True:
-            word = self.take()
-            if word == "END":
-                if self.take() != name:
-                    self.fail(f"layer {name} not closed")
-                break
+        for word in self.block(name, f"layer {name}"):
             words = self.statement(word)
             if words[0] == "TYPE" and len(words) > 1:
                 kind = words[1]
@@ -205,24 +218,18 @@ class LefReader:
             self.position += 1
         rects = []
         layer = None
-        while True:
-            word = self.take()
-            if word == "END":
-                if self.take() != name:
-                    self.fail(f"via {name} not closed")
-                break
+        for word in self.block(name, f"via {name}"):
             words = self.statement(word)
             if words[0] == "LAYER":
                 layer = words[1]
                 if layer not in technology.layers:
                     self.fail(f"via {name} names layer {layer}, which the technology LEF does not define")
             elif words[0] == "RECT":
-                values = words[3:] if words[1] == "MASK" else words[1:]
-                if layer is None or len(values) != 4:
+                rect = None if layer is None else self.rect(words)
+                if rect is None:
                     self.fail(f"RECT of via {name} cannot be read")
                 if layer in technology.routing:
-                    x1, y1, x2, y2 = (technology.length(value, self.where()) for value in values)
-                    rects.append((layer, (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))))
+                    rects.append((layer, rect))
             elif words[0] in ("POLYGON", "VIARULE"):
                 technology.via_errors[name] = f"{self.path}: via {name} uses {words[0]}, which is not supported"
         technology.vias[name] = rects
@@ -235,13 +242,12 @@ class LefReader:
                 macro.error = f"{self.path}: macro {macro.name} names layer {layer}, which no LEF defines"
             return layer
         if words[0] == "RECT":
-            values = words[3:] if words[1] == "MASK" else words[1:]
-            if len(values) != 4 or layer is None:
+            rect = None if layer is None else self.rect(words)
+            if rect is None:
                 macro.error = f"{self.where()}: RECT of macro {macro.name} cannot be read"
                 return layer
             if layer in technology.routing:
-                x1, y1, x2, y2 = (technology.length(value, self.where()) for value in values)
-                shapes.append((layer, (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))))
+                shapes.append((layer, rect))
         elif words[0] in ("POLYGON", "PATH", "VIA", "WIDTH"):
             macro.error = f"{self.where()}: {words[0]} in macro {macro.name} is not supported"
         return layer
@@ -257,20 +263,10 @@ class LefReader:
     def macro(self, name):
         technology = self.technology
         macro = Macro(name)
-        while True:
-            word = self.take()
-            if word == "END":
-                if self.take() != name:
-                    self.fail(f"macro {name} not closed")
-                break
+        for word in self.block(name, f"macro {name}"):
             if word == "PIN":
                 pin = self.take()
-                while True:
-                    word = self.take()
-                    if word == "END":
-                        if self.take() != pin:
-                            self.fail(f"pin {pin} of macro {name} not closed")
-                        break
+                for word in self.block(pin, f"pin {pin} of macro {name}"):
                     if word == "PORT":
                         self.shapes_block(macro, macro.pins[pin])
                     else:
@@ -667,6 +663,27 @@ class NetReader:
         if width > 0:
             self.shapes.append(Shape(layer, rect, kind, rule))
 
+    def other_option(self, cursor, keyword, what):
+        """Options that NETS and SPECIALNETS share and that add no shape."""
+        if keyword in NET_VALUE_OPTIONS:
+            cursor.take(keyword.lower())
+        elif keyword == "FIXEDBUMP":
+            pass
+        elif keyword == "PROPERTY":
+            while cursor.peek() not in ("+", None):
+                cursor.take("property name")
+                cursor.take("property value")
+        else:
+            cursor.fail(f"{what} '{keyword}' is not supported")
+
+    def path_via(self, cursor):
+        """A via in a path, with its orientation (N when none is given)."""
+        name = cursor.take("via")
+        orient = "N"
+        if cursor.peek() in ORIENTS:
+            orient = cursor.take("orientation")
+        return name, orient
+
     # Regular nets
     def net(self, number, words):
         cursor = Cursor(self.layout, number, words)
@@ -689,16 +706,8 @@ class NetReader:
                 self.skip_paths(cursor)
             elif keyword == "NONDEFAULTRULE":
                 self.rule = cursor.take("rule name")
-            elif keyword in NET_VALUE_OPTIONS:
-                cursor.take(keyword.lower())
-            elif keyword == "FIXEDBUMP":
-                pass
-            elif keyword == "PROPERTY":
-                while cursor.peek() not in ("+", None):
-                    cursor.take("property name")
-                    cursor.take("property value")
             else:
-                cursor.fail(f"net option '{keyword}' is not supported")
+                self.other_option(cursor, keyword, "net option")
         if self.rule is not None and self.rule not in self.rules:
             cursor.fail(f"net {self.name} names rule {self.rule}, which the DEF's NONDEFAULTRULES does not define")
         for position in paths:
@@ -773,10 +782,7 @@ class NetReader:
             elif word in ("TAPER", "TAPERRULE", "STYLE"):
                 cursor.fail(f"'{word}' out of place")
             else:
-                name = cursor.take("via")
-                orient = "N"
-                if cursor.peek() in ORIENTS:
-                    orient = cursor.take("orientation")
+                name, orient = self.path_via(cursor)
                 if cursor.peek() == "DO":
                     cursor.fail("via arrays are not allowed in NETS")
                 via_rule = None if taper else rule and (rule[0], "via")
@@ -825,16 +831,8 @@ class NetReader:
                     self.add_via(cursor, name, orient, cursor.point(), None)
             elif keyword == "POLYGON":
                 cursor.fail("POLYGON in SPECIALNETS is not supported")
-            elif keyword in NET_VALUE_OPTIONS:
-                cursor.take(keyword.lower())
-            elif keyword == "FIXEDBUMP":
-                pass
-            elif keyword == "PROPERTY":
-                while cursor.peek() not in ("+", None):
-                    cursor.take("property name")
-                    cursor.take("property value")
             else:
-                cursor.fail(f"special net option '{keyword}' is not supported")
+                self.other_option(cursor, keyword, "special net option")
         return self.shapes
 
     def special_mask(self, cursor):
@@ -867,10 +865,7 @@ class NetReader:
                 self.segment(cursor, layer, at, end, width, (extension or 0, end_extension or 0), None, "wire")
                 at, extension = end, end_extension
             else:
-                name = cursor.take("via")
-                orient = "N"
-                if cursor.peek() in ORIENTS:
-                    orient = cursor.take("orientation")
+                name, orient = self.path_via(cursor)
                 if cursor.peek() == "DO":
                     cursor.take("DO")
                     columns = cursor.integer("columns")

@@ -83,3 +83,41 @@ minutes, SIGNOFF PASS with 32 checks passed, the lock check among them:
 Memory timing, the block's power and the drop rest on the memories'
 typical-only views and on 6 mW for each memory, so they are estimates, as
 in every release. Metal fill and density were not run.
+
+Repeat on a replaced machine
+----------------------------
+
+The machine was replaced after the release, and every build result with
+it. ``make signoff`` was run again on the new machine, with sign-off
+command 1.6d, in a clean clone of commit 3966c65 (the release commit and
+the README's 1.3 row; no file that builds or checks a layout differs from
+8e9eaaf) with ``build`` a new empty link. This clone stood inside the
+project's folder, so the lock check ran in every configuration. It ran from
+20:01 to 22:22 (140 minutes) and ended with 18 passed, 0 failed; no file of
+the checkout changed.
+
+==================  ======================  ==============================
+configuration       sign-off                record check
+==================  ======================  ==============================
+``kgeo``            SIGNOFF PASS, 30        18 of 18
+``kgeo_eco``        SIGNOFF PASS, 31        18 of 18
+``kgeo_memclk``     SIGNOFF PASS, 32        18 of 18
+``kgeo_deselect``   SIGNOFF PASS, 32        18 of 18
+``kgeo_metal``      SIGNOFF PASS, 32        18 of 18
+``kgeo_90``         SIGNOFF PASS, 31        18 of 18
+==================  ======================  ==============================
+
+Each count is one higher than in the build of 8e9eaaf above, the lock check
+(``PASS lock``). The figures lines equal the committed rows: ``kgeo_metal``
+setup +0.37768 ns, hold +0.12232 ns, 70.415 mW; ``kgeo_deselect`` +0.37768
+ns, +0.1243 ns, 70.405 mW; ``kgeo_90`` +0.45586 ns at 11.111 ns, +0.1042 ns,
+74.216 mW. The rebuilt 1.2 base equalled the recorded digest (die 1,726,
+pins 302, components 185,787, special nets 84,964 records), and the 1.3
+stage's own checks passed as before (``signoff-metal-checks`` 20 passed,
+``NDR SPACING PASS: 31 rule shapes on 2 nets``, the GDS comparison with only
+mcon to met4 changed, equivalence 1116 of 1116).
+
+The spacing check's script was then tidied (commit c110261, shared readers
+in place of repeated code). On this build's 1.3 layout its report equals
+the earlier script's but for the line of its run time, and its self-test
+passes.

@@ -316,7 +316,10 @@ processor's top level:
   still has to confirm (integration notes, Requirements on the neighbours).
 * The repository repeats some structure that a later clean-up could share.
   The RTL repeats port lists and the register-map decode, and the ECO copies
-  stage set-up from the frozen flow scripts, which stay as they are.
+  stage set-up from the frozen flow scripts, which stay as they are. The
+  1.3 stage's make rules have the shape of the other ECO stages' rules, its
+  routing trial script repeats the stage's loop that holds the clock and
+  memory nets, and its finishing script repeats part of the ECO's.
 * Some clock nets left the tree's non-default rule (record Clock NDR 01,
   clean build of commit 49427eb, ``make clock-ndr-releases``). Release 1.1's
   incremental route took ``clknet_1_0_0_clk_reg`` wholly off the rule,

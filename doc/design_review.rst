@@ -517,6 +517,64 @@ port budgets inside the block and the drop.
        truncated DEFs); ``make metal`` runs the check before the stage and
        checks the 1.3 layout's base against the same digest after it
 
+Findings of the area recovery review
+------------------------------------
+
+Rows 47 and 48 come from the review of the plan for release 2.1, made
+before its work began. The review also found these sound: the outline
+figures (569,466 to 622,439 um2 for 43 to 47%), the unit areas, the lane
+spacing when the lanes set the pace, resets in mid-pass and the added
+latency of a fold. One figure of the plan was corrected: the grade's
+own-outline trial with the first pass's scripts routed only 794 um2 smaller,
+so the 15,400 um2 of record Grade 08 came from its repair changes, not from
+the wider channels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 32 8 30 25
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 47
+     - With a backlog, ``res_ready`` low for 200 cycles and both lanes idle,
+       a dispatcher that holds an issued event for a result slot starts two
+       lanes one or two cycles apart when ``res_ready`` rises, and repeats
+       that spacing every 40 cycles. The folded pair has no ready, so the
+       second result overwrites the first, and later records carry a
+       neighbour's tag. A comparison with well-spaced inputs would not see
+       it.
+     - serious
+     - The slot is reserved at issue, issue is at least 10 cycles apart and
+       nothing holds an event after issue but a free lane, so lane starts
+       stay at least 10 apart in every case. The specification gives the
+       proof, and an assertion at the pair's input checks the spacing.
+     - specification, section Speed grade in the released outline, Input
+       spacing; the assertion in ``kgeo_cordic_pair`` runs in every run of
+       the locked testbench, its back-pressure runs included, and ``make
+       fold-compare-selftest`` shows it failing on inputs 9 cycles apart;
+       ``make fold-compare`` checks ``out_valid`` in every cycle
+   * - 48
+     - A fold by two puts a pass-dependent mux on each shift, a loop-back
+       mux and a pass select with about 96 loads per stage into the stage's
+       path, about 0.8 to 1.2 ns at ss, where release 2.0 had to find 1.25
+       ns in this unit. A register inside a stage costs a cycle per pass,
+       and a 3:1 select takes two levels once MUX4 and the wide drive-1 AOI
+       and OAI cells are withdrawn.
+     - serious
+     - The folded stage must close at 11.111 ns at ss with no added cycle.
+       The specification derives its path before the fold is chosen, with
+       early-decoded, registered and replicated pass selects and a
+       registered ``out_valid``, and counts the sizing against the
+       recovery. A placed trial comes before the full layout.
+     - specification, section Speed grade in the released outline, Choice
+       of fold and Stage 0 at the slow corner (one set of stages with fixed
+       shifts, one 2:1 mux level at stage 0 only, four select copies);
+       record Compact 01 (trial placement); the sign-off slack of
+       ``kgeo_90_compact``
+
 Checked and found sound
 -----------------------
 

@@ -1375,6 +1375,209 @@ the new wires, the base and the power grid against 1.2, antennas, and every
 target at every corner and in both modes, with the same function, latency
 and throughput. The figures are in record Metal 02.
 
+Speed grade in the released outline (release 2.1)
+-------------------------------------------------
+
+Release 2.1 is the 90 MHz grade with the function, clocks, ports and
+targets of release 2.0, built in the released outline as a drop-in for
+release 1.3: the same die (2,495.04 x 1,259.36 um), the same pins at the
+same places in the same order, the same memory places and orientations and
+the same met4 and met5 grid. Its RTL is the grade's with one more patch,
+which folds the CORDIC pair, and its sign-off configuration is
+``kgeo_90_compact``. No result bit changes, so the reference model stays as
+it is. The 2.0 grade stays buildable as it was.
+
+Area budget
+~~~~~~~~~~~
+
+The memories leave 1,324,339 um2 of the released core. The grade routed
+643,612 um2 there (record Grade 06), so the fold must recover at least
+21,200 um2 to reach 47%. We aim at 45%, about 47,700 um2, because the
+released outline's narrower channels call for more repair than the grade's
+own outline did. Recovering more than 74,100 um2 would leave the outline
+larger than the 45% rule gives.
+
+================  ==============  ==================
+routed            area (um2)      recovery (um2)
+================  ==============  ==================
+43%               569,466         74,146
+45%               595,953         47,659
+47%               622,439         21,173
+grade, 2.0        643,612         \-
+================  ==============  ==================
+
+Every unit but the lanes takes a new event every 10 cycles. The attitude
+store, the line of sight and the rotation already share their multipliers
+over those cycles, but the CORDIC pair, the largest unit (133,335 um2
+routed), runs 22 rotations for each of its two CORDICs in 22 stages and can
+take an event every cycle.
+
+Choice of fold
+~~~~~~~~~~~~~~
+
+The 2.0 pair synthesizes to 111,571 um2 (the grade's synthesis at 11.111
+ns): 40,954 um2 in the longitude CORDIC's 11 stages, 39,024 um2 in the
+latitude CORDIC's, 5,936 um2 in the side FIFO's entries and 25,657 um2 in
+the input register, the valid chain, the two angle sums and the FIFO read.
+Routing added 19.5% to the unit (133,335 um2). Two folds keep every
+rotation, its shift and its rounding:
+
+==================  ===============================  ==============================  =========  =======
+fold                removed                          added                           net,       latency
+                                                                                     routed
+==================  ===============================  ==============================  =========  =======
+each CORDIC's       stages 6 to 10 of both           a 2:1 mux on the four shifted   about      23
+stages used twice   CORDICs, 26,775 um2              operands of the 12 stages       14,000
+                                                     left (about 1,200 cells,        um2
+                                                     13,500 um2), loop-back muxes
+                                                     and history steering
+one set of stages   the latitude CORDIC's stages,    one more y bit and a 28th x     about      23, or
+for both passes     39,024 um2, and one angle sum    bit in the longitude pass, a    45,000     24 when
+                    (about 2,000 um2)                2:1 mux on stage 0's 54         um2        the input
+                                                     operand bits, a Zl register                waits
+                                                     and the pass control, about
+                                                     3,500 um2
+==================  ===============================  ==============================  =========  =======
+
+The first fold stays below the 21,200 um2 that 47% needs, because the
+shifts of a stage differ between its two uses and every shifted operand
+needs a mux. The second lands near the 45% aim, since rotation i shifts by
+i in both CORDICs and the shifts stay as wiring. Release 2.1 takes the
+second.
+
+Folded pair
+~~~~~~~~~~~
+
+Eleven stages, ``g_stage[0]`` to ``g_stage[10]``, each run two rotations
+with fixed shifts (2s and 2s + 1) as before. An event passes through them
+twice: the longitude pass turns (Px, Py) onto the x axis, and the latitude
+pass then turns the longitude pass's final x with Zl. The stages hold x
+unsigned in 28 bits and y in the latitude CORDIC's widths (28 bits, then
+29 - i after rotation i), which are one bit wider than the longitude
+CORDIC's from rotation 1 on. Every value of either pass fits these widths,
+and each sum is exact modulo its width, so each pass gives the 2.0 values
+bit for bit. The longitude pass enters at four times the scale of Px and Py
+instead of the 2.0 stage 0's two, and gives the same values there, because
+every value of the first two rotations is even at that scale. Stage 5 folds
+the turns of rotations 0 to 9 into a partial angle as in 2.0, and one angle
+sum after stage 10 serves both passes. It writes the longitude into the
+side FIFO and gives ``lat`` while ``out_valid`` is high. The 180 degree flag
+travels in bit 0 of ``history`` and is 0 in the latitude pass.
+
+======================  ====================================================
+register                meaning
+======================  ====================================================
+``pending``             the input register holds a new event that has not
+                        entered stage 0
+``longitude_valid[s]``  stage s holds a longitude pass; ``longitude_valid[10]``
+                        is the longitude's end, and stage 0 takes the
+                        latitude pass in that cycle
+``latitude_valid[s]``   stage s holds a latitude pass; ``latitude_valid[10]``
+                        is ``out_valid``
+``stage_valid[s]``      stage s + 1 loads in the next edge (its clock gate's
+                        enable)
+``latitude_select``     four copies of ``longitude_valid[9]``, one cycle
+                        later; each selects the latitude operands for one
+                        half of stage 0's x or y
+``latitude_zl``         Zl of the next latitude pass, read from the side
+                        FIFO in the cycle before the pass enters
+======================  ====================================================
+
+All of them but ``latitude_zl`` are reset asynchronously. A new event enters
+stage 0 in the cycle after ``in_valid`` unless a longitude pass ends in that
+cycle. It then waits one cycle in the input register, because the latitude
+pass takes stage 0 first.
+
+Stage 0 at the slow corner
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stages have no pass input, so only stage 0 gains logic. In the routed
+2.0 grade at ss (flow extraction), the latitude CORDIC's stage 0 ran from
+``middle_index`` through the side FIFO's read (5.30 ns with the index decode
+and its buffers) and two rotations (3.89 ns) to ``x_kept[27]``, with +0.259
+ns, and the longitude CORDIC's stage 0 ran from ``x_start`` through two
+area-sized rotations at half scale to ``x_kept[25]``, with +0.254 ns. In the
+fold, every operand of stage 0 comes from a register: ``x_start`` and
+``y_start``, stage 10's x and ``latitude_zl``, which takes Zl a cycle ahead
+and so keeps the FIFO's read off the path. The added logic is one 2:1 mux
+level, about 0.3 ns at ss, whose select comes from a registered copy with
+14 loads. The two rotations at 28 bits then have about 9 ns after the clock to
+output delay, the mux, setup and uncertainty, against 3.89 ns at the 2.0
+latitude stage's sizing, so the stage closes at 11.111 ns with no added
+cycle, and synthesis spends the rest on area. ``out_valid`` is the register
+``latitude_valid[10]``.
+
+Input spacing
+~~~~~~~~~~~~~
+
+The folded pair has no ready, so it relies on lane results that reach it
+at least 10 cycles apart in every case, back-pressure included. Lane
+results follow lane starts by the fixed ``LANE_LATENCY``, so it is enough
+that lane starts are 10 or more cycles apart. The dispatcher reserves a
+result-buffer slot at issue and issues at least 10 cycles apart, and after
+issue nothing but a free lane holds an event. Rays start lanes in issue
+order, each at issue + 28 at the earliest, and a lane is busy for 40
+cycles after its start. Let t(k) be the start of the k-th event:
+
+* If event k - 1 started at issue + 28, event k starts at issue(k) + 28
+  or later, and issue(k) >= issue(k - 1) + 10, so t(k) >= t(k - 1) + 10.
+* If event k - 1 waited, both lanes were busy, and it took the one that
+  was free first, whose previous start t(i) came before the other lane's
+  t(m). Event k then needs the other lane, free at t(m) + 40. Earlier
+  starts are 10 or more apart, so t(m) >= t(i) + 10 and
+  t(k) >= t(i) + 50 = t(k - 1) + 10.
+
+Back-pressure on ``res_ready`` only delays issue, which keeps both rules,
+and a reset clears every event in flight. An assertion at the pair's input
+checks the spacing in every simulation: it fails if ``in_valid`` comes 1 to
+9 cycles after an earlier ``in_valid``.
+
+Latency
+~~~~~~~
+
+Event i leaves the pair 23 cycles after its ``in_valid``, or 24 when it
+waits. It waits when its ``in_valid`` comes exactly 11 cycles after the
+previous event's, or 12 when that one waited too, and results leave in
+input order. The wait never adds more than one cycle to an event, so every
+event stays within the bound that ``CORDIC_LATENCY`` (at most 26) sets, and
+the latency table of the 90 MHz grade (section Speed grade kgeo_90, Latency)
+stands as it is. From acceptance to ``res_valid`` that is at most 1 + 28 +
+44 + 26 + 3 = 102 cycles, within the locked testbench's 105 plus 20 for
+each event ahead. The measured figure is in the release notes with its run.
+
+Reset and scan
+~~~~~~~~~~~~~~
+
+====================  ===================================================
+event                 in the longitude pass or the latitude pass
+====================  ===================================================
+``rst_core_n``        clears ``pending``, every ``longitude_valid``,
+                      ``latitude_valid``, ``stage_valid`` and
+                      ``latitude_select`` bit and the side FIFO's indices.
+                      The pass stops where it is, its data stays in the
+                      stage registers and is never marked valid, so no
+                      half-finished event reaches ``out_valid``
+scan entry            the order of section Entering and leaving scan mode
+                      holds the core reset for three edges first, so as
+                      for a reset. During the shift the control registers
+                      take chain data
+scan exit             ``rst_core_n`` is low before ``scan_mode`` falls and
+                      reaches the pair straight from the pin in scan mode,
+                      so the control registers are cleared before the
+                      first functional edge whatever the chain left in them
+====================  ===================================================
+
+Build
+~~~~~
+
+``make compact-X`` runs the grade's make target ``grade90-X`` for release
+2.1 (``make compact-gds``, for example), in ``build/grade90_compact``. The
+RTL is the grade's with ``grade90/compact/70_cordic_pair_fold.patch``
+applied last. The layout uses the frozen floorplan script at its own core
+size, so pins, order, memories, channels and grid come out as in release
+1.2, and the project compares the routed DEF's die, pins, memory places and
+orientations and met4 and met5 special nets with the 1.3 layout.
+
 Module boundaries
 -----------------
 

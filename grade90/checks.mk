@@ -1,9 +1,9 @@
 # The project's own checks on the 90 MHz grade, included by the Makefile after grade90/grade90.mk
 
-GRADE_CHECKS_DIR := $(BUILD_DIR)/checks_grade90
+GRADE_CHECKS_DIR := $(BUILD_DIR)/checks_$(GRADE_NAME)
 GRADE_CHAINS := $(GRADE_REPORT_DIR)/scan_chains.rpt
-GRADE_LIMITS := signoff/kgeo_90.limits.toml
-GRADE_SIGNOFF_OUT := $(BUILD_DIR)/signoff/kgeo_90
+GRADE_LIMITS := signoff/$(GRADE_SIGNOFF_NAME).limits.toml
+GRADE_SIGNOFF_OUT := $(BUILD_DIR)/signoff/$(GRADE_SIGNOFF_NAME)
 CHECK_FLOORPLAN_GRADE = python3 scripts/check_floorplan.py --lef $(LEF_FILES) \
 	--flow flow/floorplan.tcl flow/place.tcl flow/reports.tcl --limits $(GRADE_LIMITS)
 

@@ -1,22 +1,39 @@
 # Release 2.0: the 90 MHz grade kgeo_90, a new implementation of the release
 # 1.2 function on the updated kit, included by the Makefile after the ECOs
 
-GRADE_DIR := $(BUILD_DIR)/grade90
+# GRADE=compact builds release 2.1 instead, the grade with its CORDIC pair
+# folded, in the released outline.
+GRADE ?= grade90
+ifeq ($(GRADE),compact)
+include grade90/compact/compact.mk
+else
+GRADE_NAME := grade90
+GRADE_DESIGN := design_90.json
+GRADE_SIGNOFF_NAME := kgeo_90
+GRADE_FOLD_PATCHES :=
+GRADE_CORE_WIDTH := 2518.96
+GRADE_CORE_HEIGHT := 1259.36
+endif
+
+GRADE_DIR := $(BUILD_DIR)/$(GRADE_NAME)
+
+# Every grade90-X target of release 2.1 as compact-X
+compact-%:
+	@$(MAKE) --no-print-directory GRADE=compact grade90-$*
 GRADE_RTL_DIR := $(GRADE_DIR)/rtl
 GRADE_STAMP_DIR := $(GRADE_DIR)/stamps
 GRADE_KIT_DIR := $(GRADE_DIR)/kit
 GRADE_FLOW_DIR := $(GRADE_DIR)/flow
 GRADE_LOG_DIR := $(GRADE_FLOW_DIR)/logs
 GRADE_REPORT_DIR := $(GRADE_FLOW_DIR)/reports
-GRADE_DESIGN := design_90.json
 GRADE_SDC := constraints/kgeo_90_func.sdc
 GRADE_SDC_FILES := $(GRADE_SDC) constraints/kgeo_90_shift.sdc constraints/kgeo_90_common.tcl
-GRADE_SIGNOFF_CONFIG := signoff/kgeo_90.toml
+GRADE_SIGNOFF_CONFIG := signoff/$(GRADE_SIGNOFF_NAME).toml
 GRADE_SYNTH_NETLIST := $(GRADE_DIR)/synth/kgeo.v
 
 # The grade's own changes, one patch for each unit, applied in the order of
-# their numbers after the 1.1 and 1.2 patches
-GRADE_PATCHES := $(sort $(wildcard grade90/rtl/*.patch))
+# their numbers after the 1.1 and 1.2 patches, and release 2.1's fold after them
+GRADE_PATCHES := $(sort $(wildcard grade90/rtl/*.patch)) $(GRADE_FOLD_PATCHES)
 GRADE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GRADE_DESIGN)"))["files"]))')
 
 .PHONY: grade90-rtl grade90-kit grade90-floorplan grade90-scan grade90-pdn grade90-place \
@@ -41,7 +58,7 @@ $(GRADE_RTL_FILES) &: $(GRADE_STAMP_DIR)/rtl.sha
 	rm -rf $(GRADE_RTL_DIR)
 	mv $(GRADE_DIR)/rtl_patched/rtl $(GRADE_RTL_DIR)
 	rmdir $(GRADE_DIR)/rtl_patched
-	sed 's|build/grade90/rtl/|rtl/|' $(GRADE_DESIGN) > $(GRADE_DIR)/design.json
+	sed 's|build/$(GRADE_NAME)/rtl/|rtl/|' $(GRADE_DESIGN) > $(GRADE_DIR)/design.json
 
 # Kit
 # Run-time copies of the updated kit, laid out as the flow scripts and the
@@ -71,12 +88,10 @@ $(GRADE_KIT_VIEW): $(GRADE_STAMP_DIR)/kit.sha
 # grade90/flow/stage.tcl, which frees scan_mode during electrical repair
 # and reports (the reason is given there). The grade adds a DEF of the tree
 # stage for the clock report.
-GRADE_CORE_WIDTH := 2518.96
-GRADE_CORE_HEIGHT := 1259.36
 GRADE_ENV := PLATFORM_DIR=$(GRADE_PLATFORM_DIR) PDK_ROOT=$(GRADE_PDK_ROOT) KIT_DIR=$(KIT_DIR) \
 	RESULTS_DIR=$(GRADE_FLOW_DIR) REPORTS_DIR=$(GRADE_REPORT_DIR) FLOW_THREADS=$(FLOW_THREADS) \
 	NETLIST=$(GRADE_SYNTH_NETLIST) SDC_FILE=$(GRADE_SDC) PIN_ORDER=$(PIN_ORDER) \
-	CORE_WIDTH=$(GRADE_CORE_WIDTH) CORE_HEIGHT=$(GRADE_CORE_HEIGHT)
+	$(if $(GRADE_CORE_WIDTH),CORE_WIDTH=$(GRADE_CORE_WIDTH) CORE_HEIGHT=$(GRADE_CORE_HEIGHT))
 GRADE_COMMON := flow/setup.tcl $(GRADE_SDC_FILES) $(KIT_FILES) $(GRADE_KIT_VIEW)
 GRADE_STAGE := grade90/flow/stage.tcl
 
@@ -104,7 +119,7 @@ grade90-place: $(GRADE_FLOW_DIR)/4_place.odb
 # The floorplan's stamp holds the outline too, which only this file gives.
 $(GRADE_STAMP_DIR)/floorplan.sha: $(GRADE_SYNTH_NETLIST) $(GRADE_COMMON) flow/floorplan.tcl $(PIN_ORDER) FORCE
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(filter-out FORCE,$^); echo "core $(GRADE_CORE_WIDTH) x $(GRADE_CORE_HEIGHT) um"; } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo "core $(if $(GRADE_CORE_WIDTH),$(GRADE_CORE_WIDTH) x $(GRADE_CORE_HEIGHT) um,of the floorplan script)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(GRADE_FLOW_DIR)/1_floorplan.odb: $(GRADE_STAMP_DIR)/floorplan.sha
 	$(call run_grade_stage,flow/floorplan.tcl,floorplan)
@@ -220,9 +235,9 @@ GRADE_SLEW_ENV = CELL_LIB=$(ECO_KIT_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib M
 .PHONY: grade90-slew-table
 grade90-slew-table: $(GRADE_FINAL_VIEWS) grade90/slew_table.tcl
 	@mkdir -p $(GRADE_SLEW_DIR)
-	test -f $(BUILD_DIR)/signoff/kgeo_90/layout/final.odb || { echo "no sign-off layout of the grade"; exit 1; }
-	$(GRADE_SLEW_ENV) INPUT_DB=$(BUILD_DIR)/signoff/kgeo_90/layout/final.odb \
-		SPEF_FILE=$(BUILD_DIR)/signoff/kgeo_90/parasitics/ss_100C_1v60.spef REPORT_FILE=$(GRADE_SLEW_DIR)/slew_signoff.txt \
+	test -f $(BUILD_DIR)/signoff/$(GRADE_SIGNOFF_NAME)/layout/final.odb || { echo "no sign-off layout of the grade"; exit 1; }
+	$(GRADE_SLEW_ENV) INPUT_DB=$(BUILD_DIR)/signoff/$(GRADE_SIGNOFF_NAME)/layout/final.odb \
+		SPEF_FILE=$(BUILD_DIR)/signoff/$(GRADE_SIGNOFF_NAME)/parasitics/ss_100C_1v60.spef REPORT_FILE=$(GRADE_SLEW_DIR)/slew_signoff.txt \
 		openroad -no_init -no_splash -exit grade90/slew_table.tcl > $(GRADE_SLEW_DIR)/slew_signoff.log 2>&1 \
 		|| { tail -n 20 $(GRADE_SLEW_DIR)/slew_signoff.log; exit 1; }
 	$(GRADE_SLEW_ENV) INPUT_DB=$(GRADE_FLOW_DIR)/7_final.odb SPEF_FILE=$(GRADE_FLOW_DIR)/kgeo_slow.spef FREE_SCAN_MODE=1 \

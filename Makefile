@@ -112,6 +112,7 @@ include grade90/bench.mk
 include grade90/clock_ndr.mk
 include grade90/checks.mk
 include grade90/handoff.mk
+include grade90/compact/dropin.mk
 
 # Reports and picture
 reports: $(REPORT_DIR)/place_summary.txt

@@ -68,3 +68,4 @@ metal_02a_metal_stage,metal_finish,0.054,0.000,0.120,,0,,metal_02_rule_by_drawn_
 metal_02b_signoff,signoff,0.378,0.000,0.122,,0,599800,metal_02_rule_by_drawn_wires
 signoff_07_release_metal,release,0.378,0.000,0.122,,0,599800,signoff_07_release_1_3
 signoff_07b_repeat_3966c65,release,0.378,0.000,0.122,,0,599800,signoff_07_release_1_3
+compact_01_trial_place,place,0.674,0.000,0.277,,,513576,compact_01_trial_placement

@@ -113,6 +113,7 @@ include grade90/clock_ndr.mk
 include grade90/checks.mk
 include grade90/handoff.mk
 include grade90/compact/dropin.mk
+include grade90/compact/bench.mk
 
 # Reports and picture
 reports: $(REPORT_DIR)/place_summary.txt

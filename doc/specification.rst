@@ -1441,41 +1441,54 @@ for both passes     39,024 um2, and one angle sum    bit in the longitude pass, 
 
 The first fold stays below the 21,200 um2 that 47% needs, because the
 shifts of a stage differ between its two uses and every shifted operand
-needs a mux. The second lands near the 45% aim, since rotation i shifts by
-i in both CORDICs and the shifts stay as wiring. Release 2.1 takes the
-second.
+needs a mux. The second keeps the shifts as wiring, since rotation i shifts
+by i in both CORDICs, and release 2.1 takes it.
+
+How far the stages are shared was set by the first layouts (record Compact
+02). With all 11 stages shared the pair came out 58,478 um2 smaller routed,
+and the units that the fold does not touch 16,420 um2 smaller, so the layout
+routed at 42.94%, 753 um2 under the band. Synthesis with the build that the
+2.0 grade kept (medium effort) routed at 42.95%, because the layout's repair
+sized the other units back to the same area. A unit is shared only as far as
+the budget needs, so the pair shares stages 0 to 4, which run rotations 0 to
+9 at the widest words, and from stage 5, where the partial angle is formed,
+each pass keeps its own stages as in 2.0. That layout routed at 45.31%, with
+the pair 32,789 um2 smaller and 43,563 um2 recovered in all.
 
 Folded pair
 ~~~~~~~~~~~
 
-Eleven stages, ``g_stage[0]`` to ``g_stage[10]``, each run two rotations
-with fixed shifts (2s and 2s + 1) as before. An event passes through them
-twice: the longitude pass turns (Px, Py) onto the x axis, and the latitude
-pass then turns the longitude pass's final x with Zl. The stages hold x
-unsigned in 28 bits and y in the latitude CORDIC's widths (28 bits, then
-29 - i after rotation i), which are one bit wider than the longitude
-CORDIC's from rotation 1 on. Every value of either pass fits these widths,
-and each sum is exact modulo its width, so each pass gives the 2.0 values
-bit for bit. The longitude pass enters at four times the scale of Px and Py
-instead of the 2.0 stage 0's two, and gives the same values there, because
-every value of the first two rotations is even at that scale. Stage 5 folds
-the turns of rotations 0 to 9 into a partial angle as in 2.0, and one angle
-sum after stage 10 serves both passes. It writes the longitude into the
-side FIFO and gives ``lat`` while ``out_valid`` is high. The 180 degree flag
-travels in bit 0 of ``history`` and is 0 in the latitude pass.
+Five shared stages, ``g_stage[0]`` to ``g_stage[4]``, run two rotations each
+with fixed shifts (2s and 2s + 1). An event passes through them twice: the
+longitude pass turns (Px, Py) toward the x axis and continues in its own
+stages ``g_first[5]`` to ``g_first[10]``, and the latitude pass then turns
+the longitude pass's final x with Zl and continues in ``g_second[5]`` to
+``g_second[10]``. The own stages, their partial angles and the two angle
+sums are those of the 2.0 pair. The shared stages hold x unsigned in 28
+bits and y in the latitude CORDIC's widths (28 bits, then 29 - i after
+rotation i), one bit wider than the longitude CORDIC's from rotation 1 on.
+Every value of either pass fits these widths, and each sum is exact modulo
+its width, so each pass gives the 2.0 values bit for bit, and the longitude
+pass takes its own narrower words again at stage 5. The longitude pass
+enters at four times the scale of Px and Py instead of the 2.0 stage 0's
+two, and gives the same values there, because every value of the first two
+rotations is even at that scale. The 180 degree flag travels in bit 0 of
+``history`` and is 0 in the latitude pass.
 
 ======================  ====================================================
 register                meaning
 ======================  ====================================================
 ``pending``             the input register holds a new event that has not
                         entered stage 0
-``longitude_valid[s]``  stage s holds a longitude pass; ``longitude_valid[10]``
-                        is the longitude's end, and stage 0 takes the
-                        latitude pass in that cycle
-``latitude_valid[s]``   stage s holds a latitude pass; ``latitude_valid[10]``
-                        is ``out_valid``
-``stage_valid[s]``      stage s + 1 loads in the next edge (its clock gate's
-                        enable)
+``longitude_valid[s]``  stage s holds a longitude pass; it enables
+                        ``g_first[s+1]`` from s = 4 on, and
+                        ``longitude_valid[10]`` is the longitude's end, when
+                        stage 0 takes the latitude pass
+``latitude_valid[s]``   stage s holds a latitude pass; it enables
+                        ``g_second[s+1]`` from s = 4 on, and
+                        ``latitude_valid[10]`` is ``out_valid``
+``stage_valid[s]``      shared stage s + 1 loads at the next edge (its clock
+                        gate's enable)
 ``latitude_select``     four copies of ``longitude_valid[9]``, one cycle
                         later; each selects the latitude operands for one
                         half of stage 0's x or y
@@ -1486,23 +1499,24 @@ register                meaning
 All of them but ``latitude_zl`` are reset asynchronously. A new event enters
 stage 0 in the cycle after ``in_valid`` unless a longitude pass ends in that
 cycle. It then waits one cycle in the input register, because the latitude
-pass takes stage 0 first.
+pass takes stage 0 first. The passes move through the shared stages in
+step, so two of them can only meet at stage 0.
 
 Stage 0 at the slow corner
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The stages have no pass input, so only stage 0 gains logic. In the routed
+The shared stages have no pass input, so only stage 0 gains logic. In the routed
 2.0 grade at ss (flow extraction), the latitude CORDIC's stage 0 ran from
 ``middle_index`` through the side FIFO's read (5.30 ns with the index decode
 and its buffers) and two rotations (3.89 ns) to ``x_kept[27]``, with +0.259
 ns, and the longitude CORDIC's stage 0 ran from ``x_start`` through two
 area-sized rotations at half scale to ``x_kept[25]``, with +0.254 ns. In the
 fold, every operand of stage 0 comes from a register: ``x_start`` and
-``y_start``, stage 10's x and ``latitude_zl``, which takes Zl a cycle ahead
-and so keeps the FIFO's read off the path. The added logic is one 2:1 mux
-level, about 0.3 ns at ss, whose select comes from a registered copy with
-14 loads. The two rotations at 28 bits then have about 9 ns after the clock to
-output delay, the mux, setup and uncertainty, against 3.89 ns at the 2.0
+``y_start``, the x of ``g_first[10]``, and ``latitude_zl``, which takes Zl
+a cycle ahead and so keeps the FIFO's read off the path. The added logic is
+one 2:1 mux level, about 0.3 ns at ss, whose select comes from a registered
+copy with 14 loads. The two rotations at 28 bits then have about 9 ns after
+the clock to output delay, the mux, setup and uncertainty, against 3.89 ns at the 2.0
 latitude stage's sizing, so the stage closes at 11.111 ns with no added
 cycle, and synthesis spends the rest on area. ``out_valid`` is the register
 ``latitude_valid[10]``.

@@ -177,12 +177,56 @@ proc cleared_by_reset {inst} {
     return [expr {[$master findMTerm RESET_B] ne "NULL" || [$master findMTerm SET_B] ne "NULL"}]
 }
 
+proc can_end {inst} {
+    return [expr {![first_stage $inst] && [cleared_by_reset $inst]}]
+}
+
+# A clk_core band with no such flop trades its last flop for the nearest one
+# of another clk_core chain, which keeps at least one, so that the chains
+# keep their lengths.
+proc borrow_end {chain} {
+    global chains
+    set flops [lindex $chains $chain]
+    lassign [location [lindex $flops end]] ex ey
+    set best ""
+    set best_distance 1e18
+    for {set other 1} {$other < [llength $chains]} {incr other} {
+        if {$other == $chain} {
+            continue
+        }
+        set candidates [lmap inst [lindex $chains $other] {expr {[can_end $inst] ? $inst : [continue]}}]
+        foreach inst [lrange $candidates 0 end-1] {
+            lassign [location $inst] x y
+            set distance [expr {abs($x - $ex) + abs($y - $ey)}]
+            if {$distance < $best_distance} {
+                set best [list $other $inst]
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "chain $chain has no flop with a reset to end on, and no other chain can spare one"
+    }
+    lassign $best other inst
+    set donor [lindex $chains $other]
+    set position [lsearch -exact $donor $inst]
+    lset chains $other [lreplace $donor $position $position [lindex $flops end]]
+    lset chains $chain [lreplace $flops end end $inst]
+    puts "chain $chain: no flop with a reset to end on, [$inst getName] taken from chain $other,\
+        [format %.1f $best_distance] um away"
+}
+
 for {set chain 0} {$chain < [llength $chains]} {incr chain} {
     set flops [lindex $chains $chain]
     set end [expr {[llength $flops] - 1}]
     set index $end
-    while {$index >= 0 && ([first_stage [lindex $flops $index]] || ![cleared_by_reset [lindex $flops $index]])} {
+    while {$index >= 0 && ![can_end [lindex $flops $index]]} {
         incr index -1
+    }
+    if {$index < 0 && $chain > 0} {
+        borrow_end $chain
+        set flops [lindex $chains $chain]
+        set index $end
     }
     if {$index < 0} {
         error "chain $chain has no flop with a reset to end on"

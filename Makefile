@@ -114,6 +114,7 @@ include grade90/checks.mk
 include grade90/handoff.mk
 include grade90/compact/dropin.mk
 include grade90/compact/bench.mk
+include grade90/compact/units.mk
 
 # Reports and picture
 reports: $(REPORT_DIR)/place_summary.txt
@@ -212,7 +213,9 @@ CI_STEPS := ci-signoff ci-flow check-flow-selftest check-floorplan check-floorpl
 	signoff-early ci-equiv checks checks-selftest eco-kit check-withdrawn-selftest memclk-bench \
 	check-macro-drivers-memclk-selftest deselect-bench check-macro-drivers-deselect-selftest \
 	grade90-place grade90-signoff-early grade90-lane-mac-bench grade90-deselect-bench check-clock-ndr-selftest \
-	grade90-check-macro-drivers-selftest grade90-cordic-valid grade90-cordic-valid-selftest
+	grade90-check-macro-drivers-selftest grade90-cordic-valid grade90-cordic-valid-selftest \
+	compact-place compact-signoff-early fold-compare fold-compare-selftest check-dropin-selftest \
+	compact-check-same-units check-same-units-selftest
 
 # Every step runs, and the last line counts them.
 ci:
@@ -223,15 +226,17 @@ clean-flow:
 
 # Whole sign-off
 # From a clean checkout: synthesis to GDS, the ECO onto the updated kit, the
-# memory clock ECO of release 1.1, the memory deselect ECO of release 1.2 and
-# the 90 MHz grade of release 2.0, the sign-off command on each layout, and
-# the project's own checks and proofs on each.
+# memory clock ECO of release 1.1, the memory deselect ECO of release 1.2,
+# the metal-only ECO of release 1.3, the 90 MHz grade of release 2.0 and its
+# folded build of release 2.1, the sign-off command on each layout, and the
+# project's own checks and proofs on each.
 # Every part runs, and the last line counts them.
 GRADE_SIGNOFF_STEPS := grade90-signoff-run grade90-checks equiv-grade90 grade90-proof-lane grade90-proof-cordic \
 	grade90-cordic-valid
+COMPACT_SIGNOFF_STEPS := compact-signoff-run compact-checks compact-equiv
 SIGNOFF_STEPS := signoff-run signoff-checks check-floorplan-routed clock-report signoff-eco-run signoff-eco-checks \
 	signoff-memclk-run signoff-memclk-checks signoff-deselect-run signoff-deselect-checks signoff-metal-run \
-	signoff-metal-checks $(GRADE_SIGNOFF_STEPS)
+	signoff-metal-checks $(GRADE_SIGNOFF_STEPS) $(COMPACT_SIGNOFF_STEPS)
 SIGNOFF_OUT := $(BUILD_DIR)/signoff/kgeo
 
 define run_steps
@@ -246,7 +251,7 @@ define run_steps
 endef
 
 .PHONY: signoff signoff-run signoff-checks
-signoff: gds eco memclk deselect metal grade90-gds
+signoff: gds eco memclk deselect metal grade90-gds compact-gds
 	$(call run_steps,$(SIGNOFF_STEPS))
 
 signoff-run:
@@ -258,6 +263,15 @@ signoff-run:
 .PHONY: signoff-grade90
 signoff-grade90: grade90-gds
 	$(call run_steps,$(GRADE_SIGNOFF_STEPS))
+
+# Release 2.1 alone: synthesis to GDS, the sign-off command, the project's
+# own checks and the layout's equivalence with its RTL
+.PHONY: signoff-compact compact-equiv
+signoff-compact: compact-gds
+	$(call run_steps,$(COMPACT_SIGNOFF_STEPS))
+
+compact-equiv:
+	@$(MAKE) --no-print-directory GRADE=compact equiv-grade90
 
 signoff-checks:
 	$(MAKE) --no-print-directory checks CHECK_PLACED_NETLIST=$(FLOW_DIR)/7_final.v

@@ -95,7 +95,8 @@ grade90-bench-figures:
 
 GRADE_CHECK_STEPS := grade90-lane-mac-bench grade90-deselect-bench grade90-check-withdrawn grade90-check-floorplan \
 	grade90-clock-report grade90-check-xstate grade90-check-scan grade90-check-macro-drivers \
-	grade90-check-macro-drivers-selftest grade90-memory-timing grade90-scan-tables grade90-bench-figures
+	grade90-check-macro-drivers-selftest grade90-memory-timing grade90-scan-tables grade90-bench-figures \
+	$(GRADE_EXTRA_CHECK_STEPS)
 
 grade90-checks:
 	$(call run_steps,$(GRADE_CHECK_STEPS))

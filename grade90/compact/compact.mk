@@ -8,3 +8,8 @@ GRADE_SIGNOFF_NAME := kgeo_90_compact
 GRADE_FOLD_PATCHES := grade90/compact/70_cordic_pair_fold.patch
 GRADE_CORE_WIDTH :=
 GRADE_CORE_HEIGHT :=
+
+# Release 2.1's own checks beside the grade's: the drop-in comparison with
+# the 1.3 layout, the folded pair against the 2.0 pair, and every other RTL
+# file the same text as in 2.0
+GRADE_EXTRA_CHECK_STEPS := grade90-check-dropin fold-compare grade90-check-same-units

@@ -215,5 +215,15 @@ says = "random: writeback"
 # give 10, so the assertion is seen to run in every bench run.
 [[fault]]
 name = "cordic_spacing_assertion_11"
-build = "make compact-rtl && sed -i 's/INPUT_SPACING  = 10;/INPUT_SPACING  = 11;/' build/grade90_compact/rtl/kgeo_cordic_pair.sv"
+build = "make compact-rtl && sed -i 's/INPUT_SPACING = 10;/INPUT_SPACING = 11;/' build/grade90_compact/rtl/kgeo_cordic_pair.sv"
 fails = "bench"
+
+# Wait of a new event at stage 0
+# Without the wait, a new event that meets a latitude pass at stage 0 takes
+# the stage from it, and the comparison with the 2.0 pair fails on
+# out_valid.
+[[fault]]
+name = "cordic_fold_no_wait"
+build = "make compact-rtl && sed -i 's/^    assign new_entry      = pending \\&\\& !longitude_done;/    assign new_entry      = pending;/' build/grade90_compact/rtl/kgeo_cordic_pair.sv"
+command = "make fold-compare"
+says = "out_valid differs"

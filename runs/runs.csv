@@ -69,3 +69,6 @@ metal_02b_signoff,signoff,0.378,0.000,0.122,,0,599800,metal_02_rule_by_drawn_wir
 signoff_07_release_metal,release,0.378,0.000,0.122,,0,599800,signoff_07_release_1_3
 signoff_07b_repeat_3966c65,release,0.378,0.000,0.122,,0,599800,signoff_07_release_1_3
 compact_01_trial_place,place,0.674,0.000,0.277,,,513576,compact_01_trial_placement
+compact_02a_all_stages_shared,signoff_slack,0.439,0.000,0.119,,0,568713,compact_02_closure_in_released_outline
+compact_02b_medium_synthesis,finish,,,,,0,568863,compact_02_closure_in_released_outline
+compact_02c_five_stages_shared,signoff,0.431,0.000,0.111,,0,600049,compact_02_closure_in_released_outline

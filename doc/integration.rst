@@ -416,18 +416,18 @@ of their new wires were routed again (about 480 nets, all in the strip
 west of ``u_att_even``), and no other clock net and no net on a memory pin
 changed.
 
-=============================  ========================  ========================
-figure                         release 1.2               release 1.3
-=============================  ========================  ========================
-the two nets off the rule      277.00 um and 81.41 um    2.01 um and 2.33 um, at
-                                                         their pins
-their coupling capacitance, ss 44.98 fF and 13.92 fF     25.67 fF and 11.12 fF
-setup slack, ss                +0.378 ns                 +0.378 ns
-hold slack, worst corner       +0.124 ns                 +0.122 ns
-power on the workload          70.4 mW                   70.4 mW
-drop in the block              4.5 mV (0.25%)            4.5 mV (0.25%)
-sign-off                       SIGNOFF PASS              SIGNOFF PASS
-=============================  ========================  ========================
+===============================  ========================  ========================
+figure                           release 1.2               release 1.3
+===============================  ========================  ========================
+the two nets off the rule        277.00 um and 81.41 um    2.01 um and 2.33 um, at
+                                                           their pins
+their coupling capacitance, ss   44.98 fF and 13.92 fF     25.67 fF and 11.12 fF
+setup slack, ss                  +0.378 ns                 +0.378 ns
+hold slack, worst corner         +0.124 ns                 +0.122 ns
+power on the workload            70.4 mW                   70.4 mW
+drop in the block                4.5 mV (0.25%)            4.5 mV (0.25%)
+sign-off                         SIGNOFF PASS              SIGNOFF PASS
+===============================  ========================  ========================
 
 The ``clk_reg`` tree's insertion delay, its mean over the 86 registers
 from the project's clock report, is the same in both modes:
@@ -655,6 +655,95 @@ layer and position), holds the chain description to the scan flops of
 with the lengths of the description. On the final layout the models were
 within 6.0 ps of flat timing at ss and 2.2 ps at
 ff, against the 10 ps tolerance.
+
+The 90 MHz grade in the released outline (release 2.1)
+------------------------------------------------------
+
+Release 2.1 is the 90 MHz grade with the function, ports, register map,
+resets, scan orders and targets of release 2.0, built in the released
+outline, so a 2.1 copy fits the place of a 1.3 copy. The die is the
+released 2,495.04 x 1,259.36 um, the 300 signal pins sit at the 1.x
+positions on the same layers in the same order, the memories keep their
+places and orientations, and the met4 and met5 grid, supply straps
+included, is that of 1.3. ``make compact-check-dropin`` compares the routed
+DEF with the 1.3 layout in these and found them equal. The figures come
+from the layout of record Compact 02 and its sign-off, and from the clean
+``make signoff`` of release 2.1 (record Signoff 08).
+
+====================================  ================  ================  ================
+figure                                release 1.3       release 2.0       release 2.1
+====================================  ================  ================  ================
+``clk_core``                          80 MHz            90 MHz            90 MHz
+events, two lanes at 20 cycles each   4 M events/s      4.5 M events/s    4.5 M events/s
+latency, measured                     100 cycles        101 cycles        101 cycles
+latency, at most                      105 cycles        102 cycles        102 cycles
+die                                   2,495.04 x        2,539.20 x        2,495.04 x
+                                      1,259.36 um       1,281.12 um       1,259.36 um
+power on the workload                 70.4 mW           74.2 mW           73.4 mW
+drop in the block, worst rail         4.5 mV (0.25%)    4.6 mV (0.26%)    4.6 mV (0.25%)
+``clk_core`` scan chains              1,159 or 1,160    1,209 or 1,210    1,174 or 1,175
+                                      flops             flops             flops
+sign-off                              SIGNOFF PASS      SIGNOFF PASS      SIGNOFF PASS
+====================================  ================  ================  ================
+
+How 2.1 differs from 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The outline and pins are those of 1.x, not the grade's own larger place,
+  so the pin positions of the 1.x table in section Outline and pins hold.
+* The CORDIC pair shares its first five stages between the longitude and
+  the latitude pass. Every result bit is that of 2.0. The pair gives a
+  result 23 cycles after its input, or 24 when the input meets a latitude
+  pass at the first stage, which the block's latency bound of 102 cycles
+  already covers. The measured latency is 101 cycles, as in 2.0.
+* The netlist, layout, clock tree and views are 2.1's own. The scan chains
+  hold 1,174 or 1,175 ``clk_core`` flops (8,221 in all) besides the 86
+  ``clk_reg`` flops of chain 0.
+
+What the processor must check again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A processor that swaps a 1.3 copy for a 2.1 copy keeps its place, pins,
+supply feeds and routing blockages, and must check again:
+
+* The timing abstract at 11.111 ns. The copy's ``clk_core`` runs at 90 MHz,
+  timed with 2.1's own models and SDC. The port budgets are those of the
+  grade (section The 90 MHz grade, Clocks and port budgets): on the event
+  link the top level still brings ``ev_data`` to the pin within 5.0 ns of
+  the mean arrival, and on the result link it has 6.0 ns after the block's
+  5.111 ns.
+* The clock arrivals at the port registers. The tree is 2.1's own, and its
+  mean arrival, which the budgets count from, is later than 1.3's. By the
+  sign-off timer (mean over the registers, functional mode):
+
+  ===============  =========  =========  =========
+  clock, layout    ss         tt         ff
+  ===============  =========  =========  =========
+  ``clk_core``     3.818 ns   2.143 ns   1.451 ns
+  1.3
+  ``clk_core``     4.050 ns   2.268 ns   1.534 ns
+  2.1
+  ``clk_reg`` 1.3  2.270 ns   1.256 ns   0.840 ns
+  ``clk_reg`` 2.1  2.210 ns   1.240 ns   0.840 ns
+  ===============  =========  =========  =========
+
+  The ``clk_core`` skew inside the block is 0.510 ns at ss (1.3: 0.424 ns),
+  and the port registers' spread 0.234 ns (0.233 ns).
+* Power and drop. The workload draws 73.4 mW against 1.3's 70.4 mW, and
+  the block's worst rail drops 4.6 mV of the 54 mV, which leaves the
+  processor's grid 49.4 mV (2.75%) up to the strap ends, fed at x = 1.0 um
+  and x = 2,494.04 um as for 1.3. Both are estimates, as in section Power.
+* As for 2.0, the event link's hold at 90 MHz, and the latency of 101
+  cycles (102 at most) where the packetizer counts in cycles.
+
+Views of release 2.1
+~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-grade90_compact`` writes the views to
+``build/handoff/grade90_compact``, and ``make check-views-grade90_compact``
+reads them back. ``make handoff`` and ``make check-views`` include them.
+They have the names of the 2.0 views, ``kgeo.def`` and
+``kgeo_scan_chains.rpt`` included, and only the folder tells them apart.
 
 Estimates
 ---------

@@ -519,7 +519,7 @@ check                              what it compares                             
                                    over 6 um, no other rule net with new wires      wire moved by 5 nm
 ``make check-metal-spacing``       every shape of the two nets that claims the      a signal wire 0.40 um from a met4 rule
                                    rule against all other shapes on its layer       wire; a truncated DEF; a missing net
-``make metal-gds-diff``            the 1.2 and 1.3 GDS, layer by layer             a poly square added; a missing file or
+``make metal-gds-diff``            the 1.2 and 1.3 GDS, layer by layer              a poly square added; a missing file or
                                                                                     top cell
 ``make metal-antenna-selftest``    the stage's own antenna check                    the stage without the antenna cure
                                                                                     stops with 13 nets over the ratio
@@ -640,3 +640,72 @@ These are not covered, and stand as listed weaknesses:
   ``kgeo_solver_lane.sv:366``), 106 and 108. None is in a changed unit's new
   logic, and their reasons stand. The grade's run was not simulated beside
   them with every output compared, as the first release's was.
+
+Release 2.1
+-----------
+
+Release 2.1 changes one unit of the grade, the CORDIC pair, so its
+verification reuses the grade's benches and checks and adds a comparison of
+the folded pair with the 2.0 pair. Figures are from the layout of record
+Compact 02 and its sign-off run.
+
+===========================================  ================================
+check                                        result on release 2.1
+===========================================  ================================
+locked testbench, RTL (sign-off bench)       14 of 14, 20.00 cycles per
+                                             event, 101 cycles, 92.5 m
+locked testbench, synthesized and routed     20 of 20
+netlists (sign-off gatesim)
+coverage                                     99.5% lines, 98.8% branches
+mutants                                      29 of 30, and 17 of 20 in
+                                             control logic
+faults (sign-off)                            12 of 12 caught
+folded pair against the 2.0 pair             pass, seeds 1 to 5, about
+(``make fold-compare``)                      4,650 results a seed
+input spacing assertion in the RTL           runs in every bench run; fails
+                                             the locked testbench when set to
+                                             11, and the pair bench on inputs
+                                             9 cycles apart
+every RTL file but the pair the same text    pass, 20 files
+as in 2.0 (``compact-check-same-units``)
+drop-in comparison with the 1.3 layout       pass, die, 302 pins and their
+(``compact-check-dropin``)                   order, 8 memories, 2,465 met4
+                                             and met5 shapes and vias
+the grade's own checks                       pass, as listed in record
+(``make compact-checks``)                    Compact 02
+===========================================  ================================
+
+Comparison of the folded pair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/unit/cordic_fold_compare_tb.sv`` runs the folded pair and the 2.0 pair
+side by side, each from its own random power-up state, on the same inputs.
+It was written from the pair's interface and the specification's timing
+rule, by another author than the RTL. It checks ``out_valid`` of both pairs
+at every edge against the rule (23 cycles, or 24 for an input that meets a
+latitude pass at stage 0) and every output field at each ``out_valid``
+against the 2.0 pair's for the same event. Its inputs are random words and
+the corners: the 180-degree turn (``px`` of -2**23 and -1 among them), the
+poles, zero and full-scale inputs in all 27 combinations, and ``py`` sign
+changes, spaced 10 cycles or more apart with most gaps of 10, 11 and 12 and
+some long idles. Resets through the reset synchronizer fall in every cycle
+of both passes, and scan entries and exits in the specification's order, a
+shift of random words and ``in_valid`` included, in 23 of the 24 cycles of
+an event. A seed of 5,000 events gives about 950 waits, 250 resets and 70
+scan entries. ``make fold-compare-selftest`` shows the bench failing on a
+pair without the wait, on ``lat`` flipped for one result in 32 while
+``out_valid`` is high, and on inputs 9 cycles apart (the RTL's assertion).
+
+These rest on simulation alone, and stand as listed weaknesses:
+
+* The folded pair's equality with the 2.0 pair. Its timing differs by the
+  wait, so no compare-point proof applies. The locked testbench, the pair
+  comparison and gate-level runs of the locked testbench check it. The rest
+  of the RTL is the same text as in 2.0, and the layout is proved equal to
+  its own RTL by the sign-off command's equiv and rtl checks and by ``make
+  compact-equiv``.
+* The pair comparison does not check outputs while ``scan_en`` is high or
+  before the first edge that sees a reset, and reaches arbitrary contents
+  of the always-clocked control registers only from the random power-up
+  state. Its resets always last two edges or more, as the synchronizer
+  gives them.

@@ -9,6 +9,10 @@ GRADE_FOLD_PATCHES := grade90/compact/70_cordic_pair_fold.patch
 GRADE_CORE_WIDTH :=
 GRADE_CORE_HEIGHT :=
 
+# A buffer, not a delay cell, drives every output after hold repair
+# (grade90/flow/stage.tcl).
+GRADE_FLOW_OPTIONS := PORT_DRIVERS_BUFFERED=1
+
 # Release 2.1's own checks beside the grade's: the drop-in comparison with
 # the 1.3 layout, the folded pair against the 2.0 pair, and every other RTL
 # file the same text as in 2.0

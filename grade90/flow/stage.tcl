@@ -90,4 +90,45 @@ if {[info exists ::env(CLOCK_RULE_REFERENCE)]} {
     }
 }
 
+# Output drivers
+# Hold repair may resize the buffer that drives an output into a delay cell.
+# In release 2.1 it did so on 23 outputs of the result link. A delay cell's
+# delay bends so sharply with load that the timing model, which interpolates
+# between its table points, read those ports up to 10.5 ps late at the top
+# level's load, and it drives the top level's wire weakly. With
+# PORT_DRIVERS_BUFFERED set, every hold repair is followed by a buffer
+# between any delay cell and the output that it drives, so that a buffer
+# drives every output as in the other layouts. The delay cell stays behind
+# it as the hold delay.
+proc buffer_port_drivers {} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match *dly* [[[$iterm getInst] getMaster] getName]]} {
+                lappend nets [$net getName]
+            }
+        }
+    }
+    foreach net $nets {
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_1 -net $net -buffer_name port_driver -net_name port_driver_net
+    }
+    puts "output drivers: [llength $nets] outputs driven by a delay cell get a buffer"
+}
+
+if {[info exists ::env(PORT_DRIVERS_BUFFERED)]} {
+    rename repair_timing grade_frozen_repair_timing
+    proc repair_timing {args} {
+        set result [grade_frozen_repair_timing {*}$args]
+        if {"-hold" in $args} {
+            buffer_port_drivers
+        }
+        return $result
+    }
+}
+
 source $::env(STAGE_SCRIPT)

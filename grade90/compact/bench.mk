@@ -80,13 +80,13 @@ fold-compare: $(FOLD_COMPARE_BENCH)
 # Each fault is a sed command on a copy of the folded pair. With the first, a
 # new event enters stage 0 in the cycle that the previous event's latitude
 # pass takes it. With the second, lat[0] is inverted while out_valid is high,
-# for about one result in 32 (lat is always odd, so its bits 5 to 1 decide).
+# for about one result in 32 (when the five low bits of the upward angle are 0).
 # A third run, on the correct pair, gives two inputs nine cycles apart, which
 # the pair's own assertion must refuse.
 FOLD_COMPARE_SELFTEST_DIR ?= $(BUILD_DIR)/grade90_compact/fold_compare_selftest
 FOLD_COMPARE_SELFTEST_SEEDS := 1 2
 FOLD_COMPARE_WAIT_FAULT := s/^\(    assign new_entry      = pending\) \&\& !longitude_done;$$/\1;/
-FOLD_COMPARE_LAT_FAULT := s/^\(    assign lat        = angle\);$$/\1 ^ 24'(out_valid \&\& angle[5:1] == 5'd0);/
+FOLD_COMPARE_LAT_FAULT := s/^\(    assign lat        = total_angle(second_upward)\);$$/\1 ^ 24'(out_valid \&\& second_upward[4:0] == 5'd0);/
 FOLD_COMPARE_RESULT_KINDS := out_valid differs|(lat|lon|out_tag|out_amp|out_status) differs while out_valid is high
 
 # Bench files in folder $(1) for a copy of the folded pair changed by sed command $(2)

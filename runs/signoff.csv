@@ -34,19 +34,19 @@ kgeo_90,wire_length_um,2.61363e+06
 kgeo_90_compact,bench_cycles_per_event,20
 kgeo_90_compact,bench_latency_cycles,101
 kgeo_90_compact,bench_position_error_m,92.5
-kgeo_90_compact,cell_area_um2,579648
+kgeo_90_compact,cell_area_um2,579706
 kgeo_90_compact,core_area_um2,3.06281e+06
 kgeo_90_compact,die_area_um2,3.14215e+06
 kgeo_90_compact,excepted_endpoints,338
 kgeo_90_compact,exceptions,11
-kgeo_90_compact,hold_slack_ns,0.110816
+kgeo_90_compact,hold_slack_ns,0.112622
 kgeo_90_compact,max_delays_ns,11.111
 kgeo_90_compact,period_ns,11.111
-kgeo_90_compact,power_mw,73.3765
-kgeo_90_compact,setup_slack_ns,0.43111
+kgeo_90_compact,power_mw,73.3796
+kgeo_90_compact,setup_slack_ns,0.433807
 kgeo_90_compact,synth_cells,42864
 kgeo_90_compact,timed_endpoints,34873
-kgeo_90_compact,wire_length_um,2.57235e+06
+kgeo_90_compact,wire_length_um,2.57263e+06
 kgeo_deselect,bench_cycles_per_event,20
 kgeo_deselect,bench_latency_cycles,100
 kgeo_deselect,bench_position_error_m,92.5

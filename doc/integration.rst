@@ -721,14 +721,14 @@ supply feeds and routing blockages, and must check again:
   ===============  =========  =========  =========
   ``clk_core``     3.818 ns   2.143 ns   1.451 ns
   1.3
-  ``clk_core``     4.050 ns   2.268 ns   1.534 ns
+  ``clk_core``     4.053 ns   2.271 ns   1.535 ns
   2.1
   ``clk_reg`` 1.3  2.270 ns   1.256 ns   0.840 ns
-  ``clk_reg`` 2.1  2.210 ns   1.240 ns   0.840 ns
+  ``clk_reg`` 2.1  2.207 ns   1.239 ns   0.840 ns
   ===============  =========  =========  =========
 
-  The ``clk_core`` skew inside the block is 0.510 ns at ss (1.3: 0.424 ns),
-  and the port registers' spread 0.234 ns (0.233 ns).
+  The ``clk_core`` skew inside the block is 0.507 ns at ss (1.3: 0.424 ns),
+  and the port registers' spread 0.210 ns (0.233 ns).
 * Power and drop. The workload draws 73.4 mW against 1.3's 70.4 mW, and
   the block's worst rail drops 4.6 mV of the 54 mV, which leaves the
   processor's grid 49.4 mV (2.75%) up to the strap ends, fed at x = 1.0 um

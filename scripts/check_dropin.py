@@ -4,10 +4,12 @@
 import argparse
 import bisect
 import fnmatch
-import re
 import sys
 import time
 from pathlib import Path
+
+import def_base
+from def_base import COUNTED_SECTIONS, NET_VALUES, ORIENTS, PIN_VALUES, PLACEMENTS, WIRE_STATUS, ParseError
 
 MEMORY_MASTERS = "sky130_sram_*"
 METALS = ("li1", "met1", "met2", "met3", "met4", "met5")
@@ -15,130 +17,44 @@ GRID_LAYERS = ("met4", "met5")
 GRID_VIA = {"met4", "met5"}
 DIFFERENCE_LIMIT = 20
 
-ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
-PLACEMENTS = {"PLACED", "FIXED", "COVER"}
-WIRE_STATUS = {"ROUTED", "FIXED", "COVER", "SHIELD"}
 HEADER_STATEMENTS = {"VERSION", "NAMESCASESENSITIVE", "DIVIDERCHAR", "BUSBITCHARS", "TECHNOLOGY", "HISTORY",
                      "ROW", "TRACKS", "GCELLGRID", "COMPONENTMASKSHIFT"}
-COUNTED_SECTIONS = {"VIAS", "STYLES", "NONDEFAULTRULES", "REGIONS", "COMPONENTS", "PINS", "PINPROPERTIES",
-                    "BLOCKAGES", "SLOTS", "FILLS", "SPECIALNETS", "NETS", "SCANCHAINS", "GROUPS"}
 READ_SECTIONS = {"VIAS", "COMPONENTS", "PINS", "SPECIALNETS"}
 REQUIRED_SECTIONS = ("COMPONENTS", "PINS", "SPECIALNETS")
-PIN_VALUES = {"NET", "DIRECTION", "USE", "NETEXPR", "SUPPLYSENSITIVITY", "GROUNDSENSITIVITY", "ANTENNAMODEL"}
-NET_VALUES = {"USE", "SOURCE", "ORIGINAL", "PATTERN", "WEIGHT", "ESTCAP", "VOLTAGE"}
 EDGES = ("north", "east", "south", "west")
-
-TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|\S+')
-
-
-class ParseError(Exception):
-    pass
 
 
 # Statement reader
-class Reader:
-    """Statements of a DEF as token lists, read line by line so that skipped sections cost no tokens."""
+class Reader(def_base.Reader):
+    """The base digest's reader, handing out each statement with a cursor over its tokens."""
 
-    def __init__(self, path):
-        self.path = path
-        self.file = open(path, encoding="ascii", errors="surrogateescape")
-        self.number = 0
-        self.buffer = []
-        self.position = 0
+    def fail(self, line, message, index=None):
+        # The self-test's truncated case looks for the shorter wording "ends inside '...'".
+        super().fail(line, message.replace("ends inside the statement '", "ends inside '"), index)
 
-    def fail(self, line, message):
-        raise ParseError(f"FAIL {self.path}:{line}: cannot parse, {message}")
-
-    def next_line(self):
-        line = self.file.readline()
-        if not line:
-            return False
-        self.number += 1
-        tokens = TOKEN.findall(line) if '"' in line else line.split()
-        if "#" in line:
-            for index, token in enumerate(tokens):
-                if token.startswith("#"):
-                    tokens = tokens[:index]
-                    break
-        if ";" in line:
-            split = []
-            for token in tokens:
-                if len(token) > 1 and token.endswith(";") and token[0] != '"':
-                    split.append(token[:-1])
-                    split.append(";")
-                else:
-                    split.append(token)
-            tokens = split
-        self.buffer = tokens
-        self.position = 0
-        return True
-
-    def statement(self):
-        """The next statement without its ';' as a Statement, ['END', name] included, or None at the end."""
-        words = []
-        marks = []
-        while True:
-            if self.position >= len(self.buffer):
-                if not self.next_line():
-                    if words:
-                        self.fail(marks[0][1], f"the file ends inside '{' '.join(words[:4])} ...' (truncated file)")
-                    return None
-                continue
-            if not words and self.buffer[self.position] in ("END", "PROPERTYDEFINITIONS"):
-                words.append(self.buffer[self.position])
-                marks.append((0, self.number))
-                self.position += 1
-                if words[0] == "END":
-                    while self.position >= len(self.buffer):
-                        if not self.next_line():
-                            self.fail(marks[0][1], "the file ends after END (truncated file)")
-                    words.append(self.buffer[self.position])
-                    self.position += 1
-                return Statement(self, words, marks)
-            marks.append((len(words), self.number))
-            try:
-                end = self.buffer.index(";", self.position)
-            except ValueError:
-                words.extend(self.buffer[self.position:])
-                self.position = len(self.buffer)
-                continue
-            words.extend(self.buffer[self.position:end])
-            self.position = end + 1
-            return Statement(self, words, marks)
-
-    def skip_section(self, name, line):
-        rest = self.buffer[self.position:]
-        for index in range(len(rest) - 1):
-            if rest[index] == "END" and rest[index + 1] == name:
-                self.position += index + 2
-                return
-        for text in self.file:
-            self.number += 1
-            if "END" in text:
-                tokens = text.split()
-                if tokens[:2] == ["END", name]:
-                    self.buffer = tokens
-                    self.position = 2
-                    return
-        self.fail(line, f"section {name} is not closed by END {name} (truncated file)")
+    def next_statement(self):
+        words, line = self.statement()
+        if words is None:
+            return None
+        if not words:
+            self.fail(line, "';' without a statement")
+        return Statement(self, words, line, self.marks)
 
 
 class Statement:
     """One statement and a cursor over its tokens."""
 
-    def __init__(self, reader, words, marks):
+    def __init__(self, reader, words, line, marks):
         self.reader = reader
         self.words = words
+        self.line = line
         self.marks = marks
         self.index = 0
 
-    @property
-    def line(self):
-        return self.marks[0][1]
-
     def line_of(self, index):
-        if len(self.marks) == 1:
-            return self.marks[0][1]
+        # Special nets are parsed after the whole file is read, so each statement keeps its own token lines.
+        if len(self.marks) < 2:
+            return self.line
         return self.marks[bisect.bisect_right(self.marks, (index, float("inf"))) - 1][1]
 
     def fail(self, message, index=None):
@@ -228,33 +144,16 @@ def text_points(points):
 
 # Sections
 def parse_via(statement):
-    statement.expect("-")
-    name = statement.name("via name")
-    groups = []
-    metals = []
-    layers = []
-    while not statement.done():
-        statement.expect("+")
-        key = statement.name("via option")
-        start = statement.index - 1
-        if key == "LAYERS":
-            bottom = statement.name("bottom layer")
-            statement.name("cut layer")
-            top = statement.name("top layer")
-            metals = [bottom, top]
-        elif key in ("RECT", "POLYGON"):
-            layers.append(statement.name("layer"))
-            if statement.peek() == "+" and statement.peek(1) == "MASK":
-                statement.index += 3
-            statement.points(2 if key == "RECT" else 3)
-        else:
-            statement.until_option()
-        groups.append(" ".join(statement.words[start:statement.index]))
-    if not metals:
-        metals = [layer for layer in dict.fromkeys(layers) if layer in METALS]
+    """Name, the two metals joined and the definition text of a VIAS statement."""
+    words, reader, line = statement.words, statement.reader, statement.line
+    name, metals, text = def_base.via_definition(words, reader, line)
+    if metals is None:
+        layers = [group[1] for group in def_base.option_groups(words, 2, reader, line)
+                  if group[0] in ("RECT", "POLYGON") and len(group) > 1]
+        metals = tuple(layer for layer in dict.fromkeys(layers) if layer in METALS)
     if len(metals) != 2:
         statement.fail(f"via {name} joins {len(metals)} metal layers, not two", 1)
-    return name, tuple(metals), " + ".join(sorted(groups))
+    return name, metals, text
 
 
 def parse_component(statement, pattern, memories):
@@ -557,7 +456,7 @@ class Layout:
 def section_statements(reader, name, count, line):
     found = 0
     while True:
-        statement = reader.statement()
+        statement = reader.next_statement()
         if statement is None:
             reader.fail(line, f"section {name} is not closed by END {name} (truncated file)")
         if statement.words[0] == "END":
@@ -580,7 +479,7 @@ def read_layout(path, pattern):
     seen = set()
     special = []
     while True:
-        statement = reader.statement()
+        statement = reader.next_statement()
         if statement is None:
             raise ParseError(f"FAIL {path}:{reader.number}: cannot parse, the file ends without END DESIGN "
                              "(truncated file)")
@@ -589,7 +488,7 @@ def read_layout(path, pattern):
         if keyword == "END":
             if words[1] != "DESIGN":
                 reader.fail(statement.line, f"END {words[1]} outside its section")
-            trailing = reader.statement()
+            trailing = reader.next_statement()
             if trailing is not None:
                 reader.fail(trailing.line, f"'{' '.join(trailing.words[:3])}' after END DESIGN")
             break
@@ -767,6 +666,18 @@ def special_counts(special):
             f"rectangles and polygons {counts['shape']}, via4 {counts['via4']}")
 
 
+def named_differences(kind, items, reference, differences, describe=None):
+    """Items of one side only, then the differences of those in both, by name."""
+    found = []
+    for name in sorted(set(items) | set(reference)):
+        if name in items and name in reference:
+            found += [f"{kind} {name}: {text}" for text in differences(items[name], reference[name])]
+            continue
+        side, item = ("the reference", reference[name]) if name in reference else ("the layout", items[name])
+        found.append(f"{kind} {name}: only in {side}" + (f" ({describe(item)})" if describe else ""))
+    return found
+
+
 class Report:
     def __init__(self, limit):
         self.limit = limit
@@ -802,14 +713,7 @@ def compare(layout, reference, pattern, report):
     # Pins
     if not reference.pins:
         report.differences("pins", ["pins: the reference has no pin"])
-    found = []
-    for name in sorted(set(layout.pins) | set(reference.pins)):
-        if name not in layout.pins:
-            found.append(f"pin {name}: only in the reference")
-        elif name not in reference.pins:
-            found.append(f"pin {name}: only in the layout")
-        else:
-            found += [f"pin {name}: {text}" for text in pin_differences(layout.pins[name], reference.pins[name])]
+    found = named_differences("pin", layout.pins, reference.pins, pin_differences)
     report.say(f"pins: {len(reference.pins)} in the reference, {len(layout.pins)} in the layout "
                f"(name, net, direction, use, layers, shapes, place and orientation), {len(found)} differences")
     report.differences("pins", found)
@@ -839,15 +743,7 @@ def compare(layout, reference, pattern, report):
     # Memories
     if not reference.memories:
         report.differences("memories", [f"memories: the reference has no component of a master {pattern}"])
-    found = []
-    for name in sorted(set(layout.memories) | set(reference.memories)):
-        if name not in layout.memories:
-            found.append(f"memory {name}: only in the reference ({describe_memory(reference.memories[name])})")
-        elif name not in reference.memories:
-            found.append(f"memory {name}: only in the layout ({describe_memory(layout.memories[name])})")
-        else:
-            found += [f"memory {name}: {text}" for text in
-                      memory_differences(layout.memories[name], reference.memories[name])]
+    found = named_differences("memory", layout.memories, reference.memories, memory_differences, describe_memory)
     report.say(f"memories ({pattern}): {len(reference.memories)} in the reference, {len(layout.memories)} in the "
                f"layout (master, place, orientation and status), {len(found)} differences")
     report.differences("memories", found)

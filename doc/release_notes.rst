@@ -14,6 +14,8 @@ release  configuration                 sign-off configuration            built f
 1.2      memory deselect               ``signoff/kgeo_deselect.toml``    the 1.1 routed layout
 1.3      clock rule, metal-only ECO    ``signoff/kgeo_metal.toml``       the 1.2 routed layout
 2.0      90 MHz grade                  ``signoff/kgeo_90.toml``          its own RTL, from synthesis
+2.1      90 MHz grade, released        ``signoff/kgeo_90_compact.toml``  the grade's RTL with its CORDIC
+         outline                                                         pair folded, from synthesis
 =======  ============================  ================================  ===========================
 
 The figures of a release come from one ``make signoff`` of a clean checkout
@@ -21,8 +23,10 @@ of the commit named for them, and from the release runs made with
 ``--release`` on the same layouts. Each figure below names the record of
 that run and the commit that its layouts were built from. The 1.0, 1.1 and
 1.2 figures were the same in every later build (records Sign-off 04 to
-Sign-off 07 and Grade 09). All six configurations ended in SIGNOFF PASS in
-their release runs, and the project's own checks passed on all six layouts.
+Sign-off 07 and Grade 09), and the six configurations before 2.1 were the
+same again in the release 2.1 build (record Sign-off 08). All seven
+configurations ended in SIGNOFF PASS in their release runs, and the
+project's own checks passed on all seven layouts.
 
 Release 1.0
 -----------
@@ -246,6 +250,90 @@ The hand-off views are in ``build/handoff/grade90`` (``make
 handoff-grade90``, read back by ``make check-views-grade90``), and the
 integration notes give the grade a section of its own (The 90 MHz grade).
 
+Release 2.1
+-----------
+
+Release 2.1 (record Sign-off 08) leaves the earlier releases unchanged and
+adds ``kgeo_90_compact``, the 90 MHz grade built in the released outline as
+a drop-in for release 1.3. It has the function, clocks, ports and targets
+of ``kgeo_90``, in the die, pins, pin order, memory places and met4 and
+met5 grid of releases 1.0 to 1.3 (specification, section Speed grade in the
+released outline). Its figures come from the clean ``make signoff`` of
+commit d60b436 and the release run on that layout (record Sign-off 08).
+
+The limits are ``signoff/kgeo_90_compact.limits.toml``, the grade's limits
+with the released die's width, height and area as goals. ``make
+compact-gds`` builds it in ``build/grade90_compact``, and ``make
+signoff-compact`` also runs ``signoff/kgeo_90_compact.toml``, the project's
+own checks (``make compact-checks``) and the layout's equivalence with its
+RTL (``make compact-equiv``). ``make compact-X`` runs any make target
+``grade90-X`` of the grade for release 2.1. ``make signoff`` runs the seven
+configurations. CI adds the 2.1 synthesis and placement, its early
+sign-off, the pair comparison and its self-test, and the bad inputs of the
+drop-in and same-text checks.
+
+RTL
+~~~
+
+The RTL is the grade's, frozen at 1e4d329, with one more patch,
+``grade90/compact/70_cordic_pair_fold.patch``. The CORDIC pair's stages 0
+to 4 serve both the longitude and the latitude pass, with fixed shifts, and
+each pass keeps its own stages 5 to 10, partial angle and angle sum as in
+2.0. A new event waits one cycle when it meets a latitude pass at stage 0,
+so the pair gives a result 23 or 24 cycles after its input. An assertion at
+the pair's input fails any simulation in which two inputs come fewer than
+10 cycles apart. No result bit changes, and the reference model, the 2.0
+grade and its patches stay as they are. Every other RTL file is the same
+text as in 2.0 (``make compact-check-same-units``).
+
+Area
+~~~~
+
+The released outline leaves 1,324,339 um2 to the cells, and the grade
+needed 643,612 um2 there (48.60%). Sharing all eleven stages recovered too
+much: the layout routed at 42.94%, and at 42.95% with the 2.0 synthesis
+build. Sharing the first five routed at 45.31% (600,106 um2), 43,506 um2
+less than the grade in the same outline, with the CORDIC pair 32,789 um2
+smaller (record Compact 02).
+
+Closure
+~~~~~~~
+
+* Scan stitching. The top band of ``clk_core`` flops had no flop that a
+  reset clears, so the stitching script now lets such a band take one from
+  a neighbouring chain in exchange for its last flop. The frozen design's
+  and the 2.0 grade's placements are byte-identical with the change.
+* Output drivers. Hold repair had turned 23 result-link output buffers into
+  delay cells, and the timing model read those ports up to 10.5 ps late.
+  With ``PORT_DRIVERS_BUFFERED``, set for release 2.1 alone, a buffer goes
+  between such a delay cell and its output after each hold repair, and the
+  views check passes (7.9 ps at ss, 2.2 ps at ff).
+
+.. image:: ../runs/compact_02_closure_in_released_outline.png
+   :width: 600
+   :alt: release 2.1 routed in the released outline
+
+Sign-off
+~~~~~~~~
+
+The release build of d60b436 ran all seven configurations in 174 minutes
+and ended with 21 passed, 0 failed. Each configuration ended in SIGNOFF
+PASS with its lock and record checks, the six released ones with their rows
+of ``runs/signoff.csv`` unchanged, and the 2.1 layout came out
+byte-identical to that of record Compact 02. ``signoff run
+signoff/kgeo_90_compact.toml --release`` on that layout ended in SIGNOFF
+PASS with 31 checks passed: setup +0.434 ns and hold +0.113 ns, the worst at
+any corner in either mode, 73.4 mW and a drop of 4.6 mV (0.25%). The
+project's own checks passed 15 of 15 (``make compact-checks``), and ``make
+compact-equiv`` proved the routed netlist equal to the 2.1 RTL, 1,107 of
+1,107 compare points (record Sign-off 08). The folded pair's equality with
+the 2.0 pair rests on simulation (verification notes, Release 2.1).
+
+The hand-off views are in ``build/handoff/grade90_compact`` (``make
+handoff-grade90_compact``, read back by ``make
+check-views-grade90_compact``), and the integration notes give release 2.1
+a section of its own.
+
 Estimates and limits of the checks
 ----------------------------------
 
@@ -278,6 +366,7 @@ ECO               25,131          914                  Sign-off 04 (0ae8ee4)
 release 1.1       25,139          927                  Sign-off 05 (0131f40)
 release 1.2       25,163          921                  Sign-off 06 (5a6ca17)
 90 MHz grade      26,210          856                  Grade 08 (82daa31)
+release 2.1       25,475          783                  Sign-off 08 (d60b436)
 ================  ==============  ===================  =====================
 
 Its note reads, as printed for the frozen design, ``not a full proof: 904
@@ -336,9 +425,14 @@ processor's top level:
   of another net within the rule's spacing. Sign-off does not judge the
   rule's spacing, and the project's spacing check covers only the two
   nets.
-* The grade's die is 44.16 um wider and 21.76 um taller than the released
-  one, so the processor's place for a grade copy must grow (integration
-  notes, The 90 MHz grade).
+* The 2.0 grade's die is 44.16 um wider and 21.76 um taller than the
+  released one, so the processor's place for a 2.0 copy must grow
+  (integration notes, The 90 MHz grade). Release 2.1 closes this: it is
+  the same grade in the released outline, and fits a 1.3 place.
+* Release 2.1's folded CORDIC pair is compared with the 2.0 pair in
+  simulation only (verification notes, Release 2.1), since the one-cycle
+  wait leaves no compare point for a proof. Its layout is proved equal to
+  its own RTL.
 * The proofs of the grade's lane and CORDIC changes turn the registers that
   differ between the releases into wires, so those registers' enables are
   compared only in simulation (record Grade 07).

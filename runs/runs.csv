@@ -72,3 +72,4 @@ compact_01_trial_place,place,0.674,0.000,0.277,,,513576,compact_01_trial_placeme
 compact_02a_all_stages_shared,signoff_slack,0.439,0.000,0.119,,0,568713,compact_02_closure_in_released_outline
 compact_02b_medium_synthesis,finish,,,,,0,568863,compact_02_closure_in_released_outline
 compact_02c_five_stages_shared,signoff,0.431,0.000,0.111,,0,600049,compact_02_closure_in_released_outline
+signoff_08_release_compact,release,0.434,0.000,0.113,,0,579706,signoff_08_release_2_1

@@ -253,7 +253,7 @@ integration notes give the grade a section of its own (The 90 MHz grade).
 Release 2.1
 -----------
 
-Release 2.1 (record Sign-off 08) leaves the earlier releases unchanged and
+Release 2.1 (commit e4a12ec) leaves the earlier releases unchanged and
 adds ``kgeo_90_compact``, the 90 MHz grade built in the released outline as
 a drop-in for release 1.3. It has the function, clocks, ports and targets
 of ``kgeo_90``, in the die, pins, pin order, memory places and met4 and

@@ -408,7 +408,12 @@ processor's top level:
   stage set-up from the frozen flow scripts, which stay as they are. The
   1.3 stage's make rules have the shape of the other ECO stages' rules, its
   routing trial script repeats the stage's loop that holds the clock and
-  memory nets, and its finishing script repeats part of the ECO's.
+  memory nets, and its finishing script repeats part of the ECO's. Release
+  2.1's pair comparison bench repeats the set-up, port lists and failure
+  reporting of the earlier unit benches and instantiates its two pairs with
+  the same port list, its make rules have the shape of the grade's CORDIC
+  comparison rules, and the drop-in check's token cursor repeats six lines
+  of the spacing check's.
 * Some clock nets left the tree's non-default rule (record Clock NDR 01,
   clean build of commit 49427eb, ``make clock-ndr-releases``). Release 1.1's
   incremental route took ``clknet_1_0_0_clk_reg`` wholly off the rule,

@@ -1590,7 +1590,11 @@ RTL is the grade's with ``grade90/compact/70_cordic_pair_fold.patch``
 applied last. The layout uses the frozen floorplan script at its own core
 size, so pins, order, memories, channels and grid come out as in release
 1.2, and the project compares the routed DEF's die, pins, memory places and
-orientations and met4 and met5 special nets with the 1.3 layout.
+orientations and met4 and met5 special nets with the 1.3 layout. After each
+hold repair a buffer is put between any delay cell and the output that it
+drives (``PORT_DRIVERS_BUFFERED``), because a delay cell's bent delay table
+made the timing model read the result link up to 10.5 ps late at the top
+level's load (record Compact 02).
 
 Module boundaries
 -----------------

@@ -147,6 +147,23 @@ equiv-metal: $(BUILD_DIR)/metal/final.v $(BUILD_DIR)/deselect/rtl/kgeo.sv
 	    EQUIV_RTL_FILES="$(shell python3 -c 'import json; print(" ".join(json.load(open("design_deselect.json"))["files"]))')" \
 	    EQUIV_DIR="$$(cd $(BUILD_DIR) && pwd -P)/metal/equiv"
 
+# Equivalence of the release 1.4 layout with the 1.4 RTL
+.PHONY: equiv-regack equiv-regack-selftest
+equiv-regack: $(BUILD_DIR)/regack/flow/final.v $(BUILD_DIR)/regack/rtl/kgeo.sv
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD_DIR)/regack/flow/final.v \
+	    EQUIV_RTL_FILES="$(shell python3 -c 'import json; print(" ".join(json.load(open("design_regack.json"))["files"]))')" \
+	    EQUIV_DIR="$$(cd $(BUILD_DIR) && pwd -P)/regack/equiv"
+
+# The 1.3 layout, whose reg_ack a core reset clears, must not be proved equal
+# to the 1.4 RTL.
+equiv-regack-selftest: $(BUILD_DIR)/metal/final.v $(BUILD_DIR)/regack/rtl/kgeo.sv
+	if $(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD_DIR)/metal/final.v \
+	    EQUIV_RTL_FILES="$(shell python3 -c 'import json; print(" ".join(json.load(open("design_regack.json"))["files"]))')" \
+	    EQUIV_DIR="$$(cd $(BUILD_DIR) && pwd -P)/regack/equiv_selftest"; then \
+	    echo "equiv-regack-selftest: the 1.3 layout was proved equal to the 1.4 RTL"; exit 1; fi
+	grep -q 'NOT-EQUIVALENT' $(BUILD_DIR)/regack/equiv_selftest/eqcheck.out
+	@echo "equiv-regack-selftest: the 1.3 layout fails as it should"
+
 # The 1.1 layout must not be proved equal to the 1.2 RTL.
 .PHONY: equiv-deselect-selftest
 equiv-deselect-selftest: $(BUILD_DIR)/memclk/flow/final.v $(BUILD_DIR)/deselect/rtl/kgeo.sv

@@ -9,6 +9,9 @@ FOLD_COMPARE_GRADE_RTL ?= $(BUILD_DIR)/grade90/rtl
 FOLD_COMPARE_COMPACT_RTL ?= $(BUILD_DIR)/grade90_compact/rtl
 FOLD_COMPARE_DIR ?= $(BUILD_DIR)/grade90_compact/fold_compare
 FOLD_COMPARE_SEEDS := 1 2 3 4 5
+
+# A least input spacing below the bench's own 10, or empty
+FOLD_COMPARE_LEAST_SPACING ?=
 FOLD_COMPARE_BENCH := tb/unit/cordic_fold_compare_tb.sv
 FOLD_COMPARE_FOLDED = $(FOLD_COMPARE_COMPACT_RTL)/kgeo_cordic_pair.sv
 FOLD_COMPARE_MODELS := $(KIT_LIBS)/sky130_fd_sc_hd/verilog/primitives.v \
@@ -20,7 +23,7 @@ FOLD_COMPARE_SHARED := kgeo_cordic_stage.sv kgeo_clock_gate.sv
 FOLD_COMPARE_START = $(subst kgeo_cordic_pair_released,kgeo_cordic_pair_grade,$(GRADE90_VALID_START))
 fold_compare_start = $(subst $$seed,$(1),$(FOLD_COMPARE_START))
 
-.PHONY: fold-compare fold-compare-selftest
+.PHONY: fold-compare fold-compare-selftest fold-compare-regack
 
 # Both RTL copies, built for their own grade whatever GRADE this make was given
 define build_fold_compare_rtl
@@ -53,6 +56,7 @@ fold-compare: $(FOLD_COMPARE_BENCH)
 	@failed=0; for seed in $(FOLD_COMPARE_SEEDS); do \
 	    log=$(FOLD_COMPARE_DIR)/seed_$$seed.log; \
 	    $(CHECK_SIM_ENV) $(CHECK_SIMULATOR) cordic_fold_compare_tb $(FOLD_COMPARE_DIR)/files.f $$log +seed=$$seed \
+	        $(if $(FOLD_COMPARE_LEAST_SPACING),+least_spacing=$(FOLD_COMPARE_LEAST_SPACING)) \
 	        $(FOLD_COMPARE_START) || { echo "seed $$seed: the simulator stopped with an error"; failed=1; }; \
 	    figure() { sed -n "s/^FIGURE $$1 \([0-9]*\)$$/\1/p" $$log; }; \
 	    power_up=$$(figure power_up_lat_apart); \
@@ -75,6 +79,16 @@ fold-compare: $(FOLD_COMPARE_BENCH)
 	grep -h '^FIGURE' $(FOLD_COMPARE_DIR)/seed_$(firstword $(FOLD_COMPARE_SEEDS)).log; \
 	test $$failed -eq 0 || { echo "fold comparison: failed"; exit 1; }; \
 	echo "fold comparison: the folded pair gives the 2.0 pair's results, on time, on every seed"
+
+# The mended copies, with the pair's input spacing set to the lanes' 8, and
+# inputs 8 or more cycles apart, in runs of 8 and of 9
+FOLD_COMPARE_REGACK_DIR := $(BUILD_DIR)/grade90_compact_regack/fold_compare
+
+fold-compare-regack: $(FOLD_COMPARE_BENCH)
+	@$(MAKE) --no-print-directory compact-regack-rtl grade90-regack-rtl
+	@$(MAKE) --no-print-directory fold-compare FOLD_COMPARE_COMPACT_RTL=$(BUILD_DIR)/grade90_compact_regack/rtl \
+	    FOLD_COMPARE_GRADE_RTL=$(BUILD_DIR)/grade90_regack/rtl FOLD_COMPARE_DIR=$(FOLD_COMPARE_REGACK_DIR) \
+	    FOLD_COMPARE_LEAST_SPACING=8
 
 # Self-test
 # Each fault is a sed command on a copy of the folded pair. With the first, a

@@ -134,6 +134,8 @@ module cordic_fold_compare_tb;
     bit      have_previous;
     int      previous_accepted;
     int      previous_delay;
+    int      previous_gap;
+    int      least_spacing;
     string   disturbance;
     bit      phases_hit [2][LATENCY + 1];
 
@@ -238,13 +240,17 @@ module cordic_fold_compare_tb;
         entry.grade_due  = 1'b0;
         entry.grade_seen = 1'b0;
         entry.grade_result = '0;
+        gap = 0;
         if (have_previous) begin
             gap = cycle - previous_accepted;
             if (gap == FOLD_TURN + previous_delay) begin
                 entry.delay = 1;
             end
-            if (gap >= SPACING && gap <= SPACING + 2) begin
+            if (gap >= least_spacing && gap <= FOLD_TURN + 1) begin
                 count($sformatf("gaps_of_%0d", gap));
+            end
+            if (gap < SPACING && gap == previous_gap) begin
+                count($sformatf("runs_of_%0d", gap));
             end
         end
         count("events");
@@ -258,6 +264,7 @@ module cordic_fold_compare_tb;
         have_previous     = 1'b1;
         previous_accepted = cycle;
         previous_delay    = entry.delay;
+        previous_gap      = gap;
     endtask
 
     // Results
@@ -416,10 +423,43 @@ module cordic_fold_compare_tb;
         endcase
     endtask
 
+    // Below SPACING, runs of the least spacing and the one after it, with
+    // spacings of 11 and 12 that make an input wait
+    int run_gap;
+    int run_left;
+
+    function automatic int next_short_gap();
+        int pick;
+
+        if (run_left > 0) begin
+            run_left--;
+            return run_gap;
+        end
+        pick = $urandom_range(99);
+        if (pick < 25) begin
+            run_gap  = least_spacing + int'(pick >= 15);
+            run_left = $urandom_range(4);
+            return run_gap;
+        end else if (pick < 35) begin
+            return SPACING;
+        end else if (pick < 55) begin
+            return FOLD_TURN;
+        end else if (pick < 65) begin
+            return FOLD_TURN + 1;
+        end else if (pick < 92) begin
+            return $urandom_range(FOLD_TURN + 2, 40);
+        end
+        count("idle_gaps");
+        return $urandom_range(41, 150);
+    endfunction
+
     // Mostly the shortest spacings, which decide the wait at stage 0
     function automatic int next_gap();
         int pick;
 
+        if (least_spacing < SPACING) begin
+            return next_short_gap();
+        end
         pick = $urandom_range(99);
         if (pick < 30) begin
             return SPACING;
@@ -548,6 +588,9 @@ module cordic_fold_compare_tb;
         have_previous    = 1'b0;
         previous_accepted = 0;
         previous_delay   = 0;
+        previous_gap     = 0;
+        run_gap          = 0;
+        run_left         = 0;
         $timeformat(-9, 3, " ns", 0);
         if (!$value$plusargs("seed=%d", seed)) begin
             seed = 1;
@@ -555,12 +598,26 @@ module cordic_fold_compare_tb;
         void'($urandom(seed));
         spacing_fault = $test$plusargs("spacing_fault");
         $display("seed %0d", seed);
+
+        // The wait at stage 0 is predicted from the previous input alone,
+        // which holds while any two spacings add up to more than 12.
+        if (!$value$plusargs("least_spacing=%d", least_spacing)) begin
+            least_spacing = SPACING;
+        end
+        if (least_spacing < 7 || least_spacing > SPACING) begin
+            fail($sformatf("least spacing %0d is outside 7 to %0d", least_spacing, SPACING));
+            $display("BENCH FAIL");
+            $finish;
+        end
+        if (least_spacing < SPACING) begin
+            $display("least spacing %0d", least_spacing);
+        end
         drive_inputs(1'b0);
 
         // Power-up reset
-        // The first event comes SPACING edges after the first edge at the
-        // earliest. Before that the folded pair's spacing assertion would look
-        // back past the first edge, and in four states it finds x there.
+        // The first event comes least_spacing edges after the first edge at
+        // the earliest. Before that the folded pair's spacing assertion would
+        // look back past the first edge, and in four states it finds x there.
         repeat ($urandom_range(6, 2)) begin
             @(negedge clk);
             drive_inputs(1'b0);
@@ -576,7 +633,7 @@ module cordic_fold_compare_tb;
             @(negedge clk);
             if (rst_n !== 1'b1) begin
                 after_reset = 1'b1;
-                gap         = SPACING;
+                gap         = least_spacing;
                 drive_inputs(1'b0);
             end else if (cycle - last_valid_edge >= gap) begin
                 if (after_reset) begin
@@ -589,7 +646,7 @@ module cordic_fold_compare_tb;
                 // Two inputs nine cycles apart, which the folded pair must refuse
                 if (spacing_fault && figure_of("events") == SETTLE_EVENTS / 2) begin
                     count("spacing_faults");
-                    gap = SPACING - 1;
+                    gap = least_spacing - 1;
                 end
 
                 // A reset or a scan entry a chosen number of cycles into this event
@@ -632,6 +689,18 @@ module cordic_fold_compare_tb;
             $display("FIGURE %s %0d", FIGURES[i], figure_of(FIGURES[i]));
             if (figure_of(FIGURES[i]) == 0) begin
                 fail($sformatf("no case counted for %s", FIGURES[i]));
+            end
+        end
+        for (int spacing = least_spacing; spacing < SPACING; spacing++) begin
+            string gaps;
+            string runs;
+
+            gaps = $sformatf("gaps_of_%0d", spacing);
+            runs = $sformatf("runs_of_%0d", spacing);
+            $display("FIGURE %s %0d", gaps, figure_of(gaps));
+            $display("FIGURE %s %0d", runs, figure_of(runs));
+            if (figure_of(gaps) == 0 || figure_of(runs) == 0) begin
+                fail($sformatf("no case counted for %s or %s", gaps, runs));
             end
         end
         begin

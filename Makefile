@@ -115,6 +115,8 @@ include grade90/handoff.mk
 include grade90/compact/dropin.mk
 include grade90/compact/bench.mk
 include grade90/compact/units.mk
+include grade90/compact/spacing.mk
+include eco/regack/regack.mk
 
 # Reports and picture
 reports: $(REPORT_DIR)/place_summary.txt
@@ -215,7 +217,8 @@ CI_STEPS := ci-signoff ci-flow check-flow-selftest check-floorplan check-floorpl
 	grade90-place grade90-signoff-early grade90-lane-mac-bench grade90-deselect-bench check-clock-ndr-selftest \
 	grade90-check-macro-drivers-selftest grade90-cordic-valid grade90-cordic-valid-selftest \
 	compact-place compact-signoff-early fold-compare fold-compare-selftest check-dropin-selftest \
-	compact-check-same-units check-same-units-selftest
+	compact-check-same-units check-same-units-selftest regack-bench regack-bench-before lane-spacing \
+	lane-spacing-before fold-compare-regack
 
 # Every step runs, and the last line counts them.
 ci:
@@ -225,12 +228,14 @@ clean-flow:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(STAMP_DIR) $(LOG_DIR) $(REPORT_DIR)
 
 # Whole sign-off
-# From a clean checkout: synthesis to GDS, the ECO onto the updated kit, the
-# memory clock ECO of release 1.1, the memory deselect ECO of release 1.2,
-# the metal-only ECO of release 1.3, the 90 MHz grade of release 2.0 and its
-# folded build of release 2.1, the sign-off command on each layout, and the
-# project's own checks and proofs on each.
-# Every part runs, and the last line counts them.
+# From a clean checkout: every layout from synthesis on, and the sign-off
+# command, the project's own checks and the equivalence proofs on the three
+# layouts that a processor takes, release 1.4 and the two grades of release
+# 2.2. Every part runs, and the last line counts them. signoff-earlier does
+# the same for the seven earlier layouts, which the release notes keep.
+REGACK_SIGNOFF_STEPS := signoff-regack-run signoff-regack-checks regack90-signoff-run regack90-checks \
+	equiv-regack90 equiv-regack90-selftest regack-compact-signoff-run regack-compact-checks equiv-regack-compact \
+	equiv-regack-compact-selftest
 GRADE_SIGNOFF_STEPS := grade90-signoff-run grade90-checks equiv-grade90 grade90-proof-lane grade90-proof-cordic \
 	grade90-cordic-valid
 COMPACT_SIGNOFF_STEPS := compact-signoff-run compact-checks compact-equiv
@@ -250,8 +255,11 @@ define run_steps
 	test $$failed -eq 0
 endef
 
-.PHONY: signoff signoff-run signoff-checks
-signoff: gds eco memclk deselect metal grade90-gds compact-gds
+.PHONY: signoff signoff-earlier signoff-run signoff-checks
+signoff: regack regack90-gds regack-compact-gds
+	$(call run_steps,$(REGACK_SIGNOFF_STEPS))
+
+signoff-earlier: gds eco memclk deselect metal grade90-gds compact-gds
 	$(call run_steps,$(SIGNOFF_STEPS))
 
 signoff-run:

@@ -2,7 +2,7 @@
 
 GRADE_CHECKS_DIR := $(BUILD_DIR)/checks_$(GRADE_NAME)
 GRADE_CHAINS := $(GRADE_REPORT_DIR)/scan_chains.rpt
-GRADE_LIMITS := signoff/$(GRADE_SIGNOFF_NAME).limits.toml
+GRADE_LIMITS ?= signoff/$(GRADE_SIGNOFF_NAME).limits.toml
 GRADE_SIGNOFF_OUT := $(BUILD_DIR)/signoff/$(GRADE_SIGNOFF_NAME)
 CHECK_FLOORPLAN_GRADE = python3 scripts/check_floorplan.py --lef $(LEF_FILES) \
 	--flow flow/floorplan.tcl flow/place.tcl flow/reports.tcl --limits $(GRADE_LIMITS)

@@ -2,10 +2,16 @@
 # 1.2 function on the updated kit, included by the Makefile after the ECOs
 
 # GRADE=compact builds release 2.1 instead, the grade with its CORDIC pair
-# folded, in the released outline.
+# folded, in the released outline. GRADE=regack90 and GRADE=compact_regack
+# are the two layouts of release 2.2, each a functional ECO of the layout
+# that GRADE_ECO_START names, in place of the layout stages below.
 GRADE ?= grade90
 ifeq ($(GRADE),compact)
 include grade90/compact/compact.mk
+else ifeq ($(GRADE),regack90)
+include eco/regack/grade90.mk
+else ifeq ($(GRADE),compact_regack)
+include eco/regack/compact.mk
 else
 GRADE_NAME := grade90
 GRADE_DESIGN := design_90.json
@@ -112,6 +118,7 @@ define run_grade_repair_stage
 		|| { tail -n 30 $(GRADE_LOG_DIR)/$(2).log; echo "stage $(2) failed, see $(GRADE_LOG_DIR)/$(2).log"; exit 1; }
 endef
 
+ifeq ($(GRADE_ECO_START),)
 grade90-floorplan: $(GRADE_FLOW_DIR)/1_floorplan.odb
 grade90-scan: $(GRADE_FLOW_DIR)/2_scan.odb
 grade90-pdn: $(GRADE_FLOW_DIR)/3_pdn.odb
@@ -187,6 +194,10 @@ $(GRADE_STAMP_DIR)/finish.sha: $(GRADE_ROUTED_VIEWS) $(GRADE_FLOW_DIR)/5_cts.def
 	$(stamp)
 $(GRADE_FINAL_VIEWS) &: $(GRADE_STAMP_DIR)/finish.sha
 	$(call run_grade_repair_stage,flow/finish.tcl,finish,CLOCK_RULE_REFERENCE=$(GRADE_FLOW_DIR)/5_cts.def)
+
+else
+include eco/regack/grade_eco.mk
+endif
 
 GRADE_LEF_FILES := $(ECO_KIT_DIR)/lef/sky130_fd_sc_hd.tlef $(ECO_KIT_DIR)/lef/sky130_fd_sc_hd_merged.lef \
 	$(foreach m,$(SRAM_MASTERS),$(KIT_DIR)/$(m).lef)

@@ -6,9 +6,11 @@ CHECK_DROPIN = python3 scripts/check_dropin.py
 .PHONY: grade90-check-dropin check-dropin-selftest
 
 # Run as compact-check-dropin for release 2.1
-grade90-check-dropin: $(GRADE_FLOW_DIR)/7_final.def $(METAL_DIR)/final.def scripts/check_dropin.py
+GRADE_DROPIN_REFERENCE ?= $(METAL_DIR)/final.def
+
+grade90-check-dropin: $(GRADE_FLOW_DIR)/7_final.def $(GRADE_DROPIN_REFERENCE) scripts/check_dropin.py
 	@mkdir -p $(GRADE_CHECKS_DIR)
-	$(CHECK_DROPIN) --def $(GRADE_FLOW_DIR)/7_final.def --reference $(METAL_DIR)/final.def \
+	$(CHECK_DROPIN) --def $(GRADE_FLOW_DIR)/7_final.def --reference $(GRADE_DROPIN_REFERENCE) \
 		--out $(GRADE_CHECKS_DIR)/dropin.txt
 
 # Good and bad inputs

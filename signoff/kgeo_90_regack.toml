@@ -1,0 +1,232 @@
+# Kosciusko-GEO release 2.2, the 90 MHz grade kgeo_90 with the reg_ack clear
+# changed by a functional ECO on the 2.0 layout
+include = ["signoff/kgeo_90.limits.toml", "build/grade90_regack/flow/frozen_except.toml"]
+name = "kgeo_90_regack"
+design = "design_90_regack.json"
+
+# The synthesized netlist is that of release 2.0, changed by the same
+# procedure as the layout.
+[files]
+synth = "build/grade90_regack/synth/kgeo.v"
+def = "build/grade90_regack/flow/7_final.def"
+gds = "build/grade90_regack/flow/kgeo.gds"
+
+# Updated kit
+# Copies of the kit views without the withdrawn cells, with 15% more unit
+# capacitance on met1 to met4, as for the ECO onto the kit update.
+[platform]
+lef = ["build/eco/kit/lef/sky130_fd_sc_hd.tlef", "build/eco/kit/lef/sky130_fd_sc_hd_merged.lef"]
+
+[[corner]]
+name = "ss_100C_1v60"
+lib = "build/eco/kit/lib/sky130_fd_sc_hd__ss_100C_1v60.lib"
+rcx = "build/eco/kit/rcx/rules.openrcx.sky130A.max.calibre"
+
+[[corner]]
+name = "tt_025C_1v80"
+lib = "build/eco/kit/lib/sky130_fd_sc_hd__tt_025C_1v80.lib"
+rcx = "build/eco/kit/rcx/rules.openrcx.sky130A.nom.calibre"
+
+[[corner]]
+name = "ff_n40C_1v95"
+lib = "build/eco/kit/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib"
+rcx = "build/eco/kit/rcx/rules.openrcx.sky130A.min.calibre"
+
+# Release 2.0 layout
+# Outline, pins and their order, ports, macros, the clock trees, every
+# cell's place and the grid on met5 and via4 must stay as they were. The
+# finish stage lists what may differ: the cells that the ECO removed and any
+# cell that repair moved.
+[frozen]
+start = "build/grade90_regack/start/grade90.odb"
+keep = ["outline", "pins", "pin_order", "ports", "clock_tree", "placement"]
+layers = ["met5", "via4"]
+reason = "the ECO takes reg_ack's asynchronous clear from rst_reg_n, removes the handshake synchronizer's bypass multiplexer and the buffers that drove the old clear, and routes the nets whose pins changed again; repair resizes the rst_reg_n input buffer and buffers its longer net, each listed as it is made"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/kgeo_90_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kgeo_90_shift.sdc"]
+
+# Memories
+# The layout is made with run-time copies of the kit's LEF views that give
+# every input pin an antenna gate area, so that the router protects them.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef = "build/flow/kit/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+
+[[timing.macro_pin]]
+name = ["*.u_macro/addr0*", "*.u_macro/wmask0*", "*.u_macro/addr1*"]
+reason = "The memories' Liberty limits these pins to 0.04 ns, which no cell of the kit drives. The SDC holds them to 0.75 ns, and their setup tables do not depend on slew."
+
+# Clock crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request", "u_register_port.acknowledge"]
+reason = "request and acknowledge levels of the four-phase register handshake, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.held_we", "u_register_port.held_addr", "u_register_port.held_wdata", "u_register_port.core_rdata"]
+reason = "request fields and read data, held still by the handshake and taken through a clock gate opened by the synchronized request or acknowledge"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the two-flop reset synchronizers of each domain; rst_reg_n also clears reg_ack directly, whose input the handshake reset holds low for three clk_reg edges after the release, so the release changes no value"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the eight chains are stitched after global placement"
+
+# Power
+# The met5 straps are the block's supply pins, fed at both ends as the
+# processor's ring will feed them. The points are the west and east ends of
+# every strap that runs across the die, read from the grade's routed DEF in
+# its own outline (die 2,539.20 x 1,281.12 um, straps at a 54.4 um pitch).
+[power]
+sources.VDD = [
+    ["met5", 1.0, 65.28], ["met5", 2538.2, 65.28],
+    ["met5", 1.0, 119.68], ["met5", 2538.2, 119.68],
+    ["met5", 1.0, 174.08], ["met5", 2538.2, 174.08],
+    ["met5", 1.0, 228.48], ["met5", 2538.2, 228.48],
+    ["met5", 1.0, 282.88], ["met5", 2538.2, 282.88],
+    ["met5", 1.0, 337.28], ["met5", 2538.2, 337.28],
+    ["met5", 1.0, 391.68], ["met5", 2538.2, 391.68],
+    ["met5", 1.0, 446.08], ["met5", 2538.2, 446.08],
+    ["met5", 1.0, 500.48], ["met5", 2538.2, 500.48],
+    ["met5", 1.0, 554.88], ["met5", 2538.2, 554.88],
+    ["met5", 1.0, 609.28], ["met5", 2538.2, 609.28],
+    ["met5", 1.0, 663.68], ["met5", 2538.2, 663.68],
+    ["met5", 1.0, 718.08], ["met5", 2538.2, 718.08],
+    ["met5", 1.0, 772.48], ["met5", 2538.2, 772.48],
+    ["met5", 1.0, 826.88], ["met5", 2538.2, 826.88],
+    ["met5", 1.0, 881.28], ["met5", 2538.2, 881.28],
+    ["met5", 1.0, 935.68], ["met5", 2538.2, 935.68],
+    ["met5", 1.0, 990.08], ["met5", 2538.2, 990.08],
+    ["met5", 1.0, 1044.48], ["met5", 2538.2, 1044.48],
+    ["met5", 1.0, 1098.88], ["met5", 2538.2, 1098.88],
+    ["met5", 1.0, 1153.28], ["met5", 2538.2, 1153.28],
+    ["met5", 1.0, 1207.68], ["met5", 2538.2, 1207.68],
+    ["met5", 1.0, 1262.08], ["met5", 2538.2, 1262.08]
+]
+sources.VSS = [
+    ["met5", 1.0, 38.08], ["met5", 2538.2, 38.08],
+    ["met5", 1.0, 92.48], ["met5", 2538.2, 92.48],
+    ["met5", 1.0, 146.88], ["met5", 2538.2, 146.88],
+    ["met5", 1.0, 201.28], ["met5", 2538.2, 201.28],
+    ["met5", 1.0, 255.68], ["met5", 2538.2, 255.68],
+    ["met5", 1.0, 310.08], ["met5", 2538.2, 310.08],
+    ["met5", 1.0, 364.48], ["met5", 2538.2, 364.48],
+    ["met5", 1.0, 418.88], ["met5", 2538.2, 418.88],
+    ["met5", 1.0, 473.28], ["met5", 2538.2, 473.28],
+    ["met5", 1.0, 527.68], ["met5", 2538.2, 527.68],
+    ["met5", 1.0, 582.08], ["met5", 2538.2, 582.08],
+    ["met5", 1.0, 636.48], ["met5", 2538.2, 636.48],
+    ["met5", 1.0, 690.88], ["met5", 2538.2, 690.88],
+    ["met5", 1.0, 745.28], ["met5", 2538.2, 745.28],
+    ["met5", 1.0, 799.68], ["met5", 2538.2, 799.68],
+    ["met5", 1.0, 854.08], ["met5", 2538.2, 854.08],
+    ["met5", 1.0, 908.48], ["met5", 2538.2, 908.48],
+    ["met5", 1.0, 962.88], ["met5", 2538.2, 962.88],
+    ["met5", 1.0, 1017.28], ["met5", 2538.2, 1017.28],
+    ["met5", 1.0, 1071.68], ["met5", 2538.2, 1071.68],
+    ["met5", 1.0, 1126.08], ["met5", 2538.2, 1126.08],
+    ["met5", 1.0, 1180.48], ["met5", 2538.2, 1180.48],
+    ["met5", 1.0, 1234.88], ["met5", 2538.2, 1234.88]
+]
+
+# Faults of the memory deselect
+# The grade carries the release 1.2 memory path unchanged. The locked
+# testbench holds scan_mode low and cannot see a macro left selected, so the
+# unit testbench of the deselected memory path catches these, each a patch
+# on the grade's RTL copy.
+[[fault]]
+name = "memory_deselect_no_added_edge"
+build = "make regack90-rtl && patch -s -d build/grade90_regack -p1 < tests/faults/deselect_no_added_edge.patch"
+command = "make regack90-deselect-bench"
+says = "expected 1 (added edge)"
+
+[[fault]]
+name = "memory_deselect_no_reset_term"
+build = "make regack90-rtl && patch -s -d build/grade90_regack -p1 < tests/faults/deselect_no_reset_term.patch"
+command = "make regack90-deselect-bench"
+says = "power-up reset: kgeo_sram_32x512 clk0 gave 0 edges, expected 1 (reset)"
+
+[[fault]]
+name = "memory_deselect_added_edge_in_scan"
+build = "make regack90-rtl && patch -s -d build/grade90_regack -p1 < tests/faults/deselect_added_edge_in_scan.patch"
+command = "make regack90-deselect-bench"
+says = "edges in scan mode"
+
+[[fault]]
+name = "memory_clock_enable_stuck_off"
+build = "make regack90-rtl && patch -s -d build/grade90_regack -p1 < tests/faults/deselect_enable_stuck_off.patch"
+command = "make regack90-deselect-bench"
+says = "clk0 gave 0 edges, expected 1 (access)"
+
+[[fault]]
+name = "memory_clock_enable_late"
+build = "make regack90-rtl && patch -s -d build/grade90_regack -p1 < tests/faults/deselect_enable_late.patch"
+command = "make regack90-deselect-bench"
+says = "clk0 gave 1 edges, expected 0 (none)"
+
+[[fault]]
+name = "memory_clock_open_in_scan"
+build = "make regack90-rtl && patch -s -d build/grade90_regack -p1 < tests/faults/deselect_scan_open.patch"
+command = "make regack90-deselect-bench"
+says = "edges in scan mode"
+
+# Faults of the lane's multiply-accumulate
+# The unit testbench of kgeo_lane_mac compares every writeback and
+# accumulator value with the reference model's arithmetic. Each fault is a
+# patch on the grade's RTL copy, in the carry-save product or the final add.
+[[fault]]
+name = "lane_mac_dropped_carry"
+build = "make regack90-rtl && patch -s -d build/grade90_regack -p1 < tests/faults/lane_mac_dropped_carry.patch"
+command = "make regack90-lane-mac-bench"
+says = "random: writeback"
+
+[[fault]]
+name = "lane_mac_misplaced_digit_one"
+build = "make regack90-rtl && patch -s -d build/grade90_regack -p1 < tests/faults/lane_mac_misplaced_digit_one.patch"
+command = "make regack90-lane-mac-bench"
+says = "random: writeback"
+
+[[fault]]
+name = "lane_mac_subtract_carry_in"
+build = "make regack90-rtl && patch -s -d build/grade90_regack -p1 < tests/faults/lane_mac_subtract_carry_in.patch"
+command = "make regack90-lane-mac-bench"
+says = "random: acc"
+
+[[fault]]
+name = "lane_mac_top_carry"
+build = "make regack90-rtl && patch -s -d build/grade90_regack -p1 < tests/faults/lane_mac_top_carry.patch"
+command = "make regack90-lane-mac-bench"
+says = "random: writeback"
+
+# Clear of reg_ack
+# The reg_ack bench runs the whole block with core resets at every phase of
+# clk_reg, and fails when the core reset reaches reg_ack's clear again.
+[[fault]]
+name = "reg_ack_cleared_by_core_reset"
+build = "make regack90-rtl && patch -s -d build/grade90_regack -p1 < tests/faults/regack_core_reset_clear.patch"
+command = "make regack-bench"
+says = "reg_ack fell off a clk_reg rising edge"

@@ -47,6 +47,22 @@ kgeo_90_compact,setup_slack_ns,0.433807
 kgeo_90_compact,synth_cells,42864
 kgeo_90_compact,timed_endpoints,34873
 kgeo_90_compact,wire_length_um,2.57263e+06
+kgeo_90_regack,bench_cycles_per_event,20
+kgeo_90_regack,bench_latency_cycles,101
+kgeo_90_regack,bench_position_error_m,92.5
+kgeo_90_regack,cell_area_um2,606330
+kgeo_90_regack,core_area_um2,3.17228e+06
+kgeo_90_regack,die_area_um2,3.25302e+06
+kgeo_90_regack,excepted_endpoints,342
+kgeo_90_regack,exceptions,11
+kgeo_90_regack,hold_slack_ns,0.031084
+kgeo_90_regack,max_delays_ns,11.111
+kgeo_90_regack,period_ns,11.111
+kgeo_90_regack,power_mw,74.2192
+kgeo_90_regack,setup_slack_ns,0.455862
+kgeo_90_regack,synth_cells,47015
+kgeo_90_regack,timed_endpoints,35861
+kgeo_90_regack,wire_length_um,2.61416e+06
 kgeo_deselect,bench_cycles_per_event,20
 kgeo_deselect,bench_latency_cycles,100
 kgeo_deselect,bench_position_error_m,92.5

@@ -124,11 +124,18 @@ set file [open $results_dir/finish_changed.txt w]
 puts $file [join [concat [dict keys $changed] [dict keys $diodes]] "\n"]
 close $file
 set exceptions [concat [read_list $results_dir/swap_removed.txt] $moved]
+set sinks {}
+foreach name [read_list $results_dir/swap_changed.txt] {
+    if {[[$block findInst $name] findITerm CLK] ne "NULL"} {
+        lappend sinks $name
+    }
+}
 set file [open $results_dir/frozen_except.toml w]
-puts $file "# Start cells that the ECO moved or removed, written by eco/regack/finish.tcl"
+puts $file "# Start cells that the ECO moved or removed, and its new flops on reg_ack's"
+puts $file "# leaf clock net, written by eco/regack/finish.tcl"
 puts $file "\[frozen\]"
 puts $file "except = \["
-foreach name $exceptions {
+foreach name [concat $exceptions $sinks] {
     puts $file "    \"[string map {\\ \\\\ \" \\\"} $name]\","
 }
 puts $file "\]"
@@ -139,6 +146,7 @@ puts $summary "cells_changed [dict size $changed]"
 puts $summary "nets_routed_again $unrouted"
 puts $summary "diodes_added [dict size $diodes]"
 puts $summary "cells_moved_or_removed [llength $exceptions]"
+puts $summary "new_clock_sinks [llength $sinks]"
 puts $summary "router_violations [detailed_route_num_drvs]"
 puts $summary "antenna_violations [check_antennas -report_file $reports_dir/antenna_final.rpt]"
 close $summary

@@ -4,9 +4,10 @@
 # that the grade's checks, sign-off and hand-off rules read it unchanged.
 
 GRADE_ECO_START_DIR := $(BUILD_DIR)/$(GRADE_ECO_START)/flow
-GRADE_ECO_COMMON := $(ECO_COMMON) $(GRADE_SDC_FILES) eco/regack/regack_clear.tcl
+GRADE_ECO_COMMON := $(ECO_COMMON) $(GRADE_SDC_FILES) eco/regack/regack_clear.tcl eco/deselect/deselect_memories.tcl
 GRADE_ECO_ENV := ECO_KIT_DIR=$(ECO_KIT_DIR) ECO_RESULTS_DIR=$(GRADE_FLOW_DIR) ECO_REPORTS_DIR=$(GRADE_REPORT_DIR) \
-	KIT_DIR=$(KIT_DIR) SDC_FILE=$(GRADE_SDC) FLOW_THREADS=$(FLOW_THREADS) START_DB=$(GRADE_ECO_START_DIR)/7_final.odb
+	KIT_DIR=$(KIT_DIR) SDC_FILE=$(GRADE_SDC) FLOW_THREADS=$(FLOW_THREADS) START_DB=$(GRADE_ECO_START_DIR)/7_final.odb \
+	CHAIN_REPORT=$(GRADE_ECO_START_DIR)/reports/scan_chains.rpt
 
 define run_grade_eco_stage
 	@mkdir -p $(GRADE_LOG_DIR) $(GRADE_REPORT_DIR)
@@ -18,7 +19,7 @@ endef
 # Start layout
 # Built by its own grade's rules, and taken by content: the routed
 # database, the DEF for sign-off's comparison, the tree stage's DEF for the
-# clock rule check and the scan chains, which the ECO keeps.
+# clock rule check and the scan chains, which the ECO extends.
 GRADE_ECO_START_FILES := $(addprefix $(GRADE_ECO_START_DIR)/,7_final.odb 7_final.def 5_cts.def reports/scan_chains.rpt)
 
 .PHONY: grade90-eco-start
@@ -30,10 +31,9 @@ $(GRADE_STAMP_DIR)/eco_start.sha: grade90-eco-start
 	@sha256sum $(GRADE_ECO_START_FILES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(GRADE_FLOW_DIR)/5_cts.def $(GRADE_REPORT_DIR)/scan_chains.rpt &: $(GRADE_STAMP_DIR)/eco_start.sha
-	@mkdir -p $(GRADE_REPORT_DIR)
-	cp $(GRADE_ECO_START_DIR)/5_cts.def $(GRADE_FLOW_DIR)/5_cts.def
-	cp $(GRADE_ECO_START_DIR)/reports/scan_chains.rpt $(GRADE_REPORT_DIR)/scan_chains.rpt
+$(GRADE_FLOW_DIR)/5_cts.def: $(GRADE_STAMP_DIR)/eco_start.sha
+	@mkdir -p $(@D)
+	cp $(GRADE_ECO_START_DIR)/5_cts.def $@
 
 $(GRADE_DIR)/start/$(GRADE_ECO_START).odb: $(GRADE_STAMP_DIR)/eco_start.sha eco/frozen_start.tcl $(ECO_KIT_FILES) $(KIT_FILES)
 	@mkdir -p $(@D)
@@ -43,7 +43,8 @@ $(GRADE_DIR)/start/$(GRADE_ECO_START).odb: $(GRADE_STAMP_DIR)/eco_start.sha eco/
 
 # ECO stage and finish
 GRADE_ECO_STAGE_VIEWS := $(addprefix $(GRADE_FLOW_DIR)/,eco_1_swap.odb eco_1_swap_slow.spef eco_1_swap_typical.spef \
-	eco_1_swap_fast.spef frozen_places.txt swap_removed.txt regack_nets.txt)
+	eco_1_swap_fast.spef frozen_places.txt swap_changed.txt swap_removed.txt regack_nets.txt \
+	reports/scan_chains.rpt)
 GRADE_ECO_FINISH_VIEWS := $(addprefix $(GRADE_FLOW_DIR)/,final.odb final.def final.v kgeo_slow.spef \
 	kgeo_typical.spef kgeo_fast.spef frozen_except.toml finish_changed.txt)
 GRADE_FINAL_VIEWS := $(addprefix $(GRADE_FLOW_DIR)/,7_final.odb 7_final.def 7_final.v \
@@ -51,7 +52,8 @@ GRADE_FINAL_VIEWS := $(addprefix $(GRADE_FLOW_DIR)/,7_final.odb 7_final.def 7_fi
 
 .PHONY: grade90-finish grade90-gds
 grade90-finish: $(GRADE_FLOW_DIR)/7_final.def
-grade90-gds: $(GRADE_FLOW_DIR)/kgeo.gds $(GRADE_DIR)/start/$(GRADE_ECO_START).odb $(GRADE_SYNTH_NETLIST) $(GRADE_KIT_VIEW)
+grade90-gds: $(GRADE_FLOW_DIR)/kgeo.gds $(GRADE_FINAL_VIEWS) $(GRADE_DIR)/start/$(GRADE_ECO_START).odb \
+	$(GRADE_SYNTH_NETLIST) $(GRADE_KIT_VIEW)
 
 $(GRADE_STAMP_DIR)/eco_stage.sha: $(GRADE_STAMP_DIR)/eco_start.sha $(GRADE_ECO_COMMON) eco/regack/regack.tcl FORCE
 	$(stamp)

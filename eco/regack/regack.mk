@@ -68,10 +68,11 @@ regack-compact-%:
 # lists under the names that the finish stage reads.
 REGACK_FLOW_DIR := $(REGACK_DIR)/flow
 REGACK_LOG_DIR := $(REGACK_FLOW_DIR)/logs
-REGACK_COMMON := $(ECO_COMMON) eco/regack/regack_clear.tcl
+REGACK_COMMON := $(ECO_COMMON) eco/regack/regack_clear.tcl eco/deselect/deselect_memories.tcl
+REGACK_CHAINS := $(REGACK_FLOW_DIR)/reports/scan_chains.rpt
 REGACK_ENV := ECO_KIT_DIR=$(ECO_KIT_DIR) ECO_RESULTS_DIR=$(REGACK_FLOW_DIR) \
 	ECO_REPORTS_DIR=$(REGACK_FLOW_DIR)/reports KIT_DIR=$(KIT_DIR) SDC_FILE=$(SDC) FLOW_THREADS=$(FLOW_THREADS) \
-	START_DB=$(METAL_DIR)/final.odb
+	START_DB=$(METAL_DIR)/final.odb CHAIN_REPORT=$(DESELECT_CHAINS)
 
 define run_regack_stage
 	@mkdir -p $(REGACK_LOG_DIR)
@@ -81,7 +82,8 @@ define run_regack_stage
 endef
 
 REGACK_STAGE_VIEWS := $(addprefix $(REGACK_FLOW_DIR)/,eco_1_swap.odb eco_1_swap_slow.spef eco_1_swap_typical.spef \
-	eco_1_swap_fast.spef frozen_places.txt swap_removed.txt regack_nets.txt)
+	eco_1_swap_fast.spef frozen_places.txt swap_changed.txt swap_removed.txt regack_nets.txt \
+	reports/scan_chains.rpt)
 REGACK_FINAL_VIEWS := $(addprefix $(REGACK_FLOW_DIR)/,final.odb final.def final.v kgeo_slow.spef kgeo_typical.spef \
 	kgeo_fast.spef frozen_except.toml finish_changed.txt)
 
@@ -91,7 +93,8 @@ regack-stage: $(REGACK_FLOW_DIR)/eco_1_swap.odb
 regack-finish: $(REGACK_FLOW_DIR)/final.def
 regack-gds: $(REGACK_FLOW_DIR)/kgeo.gds
 
-$(REGACK_STAMP_DIR)/stage.sha: $(METAL_DIR)/final.odb $(METAL_FINAL_VIEWS) $(REGACK_COMMON) eco/regack/regack.tcl FORCE
+$(REGACK_STAMP_DIR)/stage.sha: $(METAL_DIR)/final.odb $(METAL_FINAL_VIEWS) $(DESELECT_CHAINS) $(REGACK_COMMON) \
+	eco/regack/regack.tcl FORCE
 	$(stamp)
 $(REGACK_STAGE_VIEWS) &: $(REGACK_STAMP_DIR)/stage.sha
 	$(call run_regack_stage,eco/regack/regack.tcl,regack)
@@ -149,9 +152,9 @@ check-withdrawn-regack: $(REGACK_NETLIST) $(REGACK_FLOW_DIR)/final.def $(REGACK_
 	$(CHECK_WITHDRAWN) --netlist $(REGACK_NETLIST) --netlist $(REGACK_DIR)/synth/kgeo.v \
 		--def $(REGACK_FLOW_DIR)/final.def
 
-check-floorplan-regack: $(REGACK_FLOW_DIR)/final.def $(DESELECT_CHAINS)
+check-floorplan-regack: $(REGACK_FLOW_DIR)/final.def $(REGACK_CHAINS)
 	$(CHECK_FLOORPLAN) --stage routed --def $(REGACK_FLOW_DIR)/final.def --pin-order $(PIN_ORDER) \
-		--chains $(DESELECT_CHAINS)
+		--chains $(REGACK_CHAINS)
 
 clock-report-regack: $(REGACK_FLOW_DIR)/reports/clock_report.txt
 
@@ -167,8 +170,8 @@ check-xstate-regack: $(REGACK_RTL_FILES) $(REGACK_DIR)/synth/kgeo.v $(REGACK_NET
 	$(XSTATE_CHECK) --netlist $(REGACK_DIR)/synth/kgeo.v --build $(REGACK_CHECKS_DIR)/xstate_synth
 	$(XSTATE_CHECK) --netlist $(REGACK_NETLIST) --build $(REGACK_CHECKS_DIR)/xstate_placed
 
-check-scan-regack: $(REGACK_NETLIST) $(DESELECT_CHAINS)
-	$(SCAN_CHECK) --netlist $(REGACK_NETLIST) --chains $(DESELECT_CHAINS) --build $(REGACK_CHECKS_DIR)/scan
+check-scan-regack: $(REGACK_NETLIST) $(REGACK_CHAINS)
+	$(SCAN_CHECK) --netlist $(REGACK_NETLIST) --chains $(REGACK_CHAINS) --build $(REGACK_CHECKS_DIR)/scan
 
 check-macro-drivers-regack: $(REGACK_DIR)/synth/kgeo.v $(REGACK_NETLIST)
 	$(DRIVER_CHECK) --gated-clock --deselect --expect 8 --netlist $(REGACK_DIR)/synth/kgeo.v
@@ -181,8 +184,8 @@ $(REGACK_FLOW_DIR)/reports/memory_timing.txt: $(REGACK_FINAL_VIEWS) scripts/memo
 		> $(@D)/memory_timing.log 2>&1 || { rm -f $@; tail -n 20 $(@D)/memory_timing.log; exit 1; }
 	@cat $@
 
-scan-tables-regack: $(REGACK_NETLIST) $(DESELECT_CHAINS)
-	@$(call scan_tables_run,$(REGACK_NETLIST),$(DESELECT_CHAINS),$(REGACK_CHECKS_DIR)/scan_tables)
+scan-tables-regack: $(REGACK_NETLIST) $(REGACK_CHAINS)
+	@$(call scan_tables_run,$(REGACK_NETLIST),$(REGACK_CHAINS),$(REGACK_CHECKS_DIR)/scan_tables)
 
 # Throughput and latency of the locked testbench on the RTL and on both
 # netlists, read from the sign-off run's own logs. A run that printed no
@@ -239,3 +242,13 @@ $(addprefix $(BUILD_DIR)/grade90_regack/flow/,7_final.odb 7_final.def kgeo.gds r
 $(addprefix $(BUILD_DIR)/grade90_compact_regack/flow/,7_final.odb 7_final.def kgeo.gds reports/scan_chains.rpt) &:
 	$(MAKE) --no-print-directory GRADE=compact_regack grade90-gds
 endif
+
+# Close-up of the register port's corner of the 1.4 layout, with the new
+# synchronizer's nets lit
+.PHONY: image-regack-closeup
+image-regack-closeup: $(REGACK_FLOW_DIR)/closeup_regack.png
+
+$(REGACK_FLOW_DIR)/closeup_regack.png: $(REGACK_FLOW_DIR)/final.def scripts/closeup_image.py
+	klayout -zz -r scripts/closeup_image.py -rd def=$< -rd lefs="$(ECO_LEF_FILES)" \
+		-rd nets='reg_rst_n u_reset_reg.stage\[0\] u_reset_reg.stage\[1\]' -rd area="0 800 80 880" \
+		-rd pixels=600 -rd out=$@

@@ -1,6 +1,7 @@
 # reg_ack clear changed on a routed database, and its nets routed again
-# Only the nets whose pins changed are routed again, so the clock nets keep
-# their wires. The database and lists take the names of the other ECOs.
+# Only the nets whose pins changed are routed again, so every other clock
+# net keeps its wires. The database and lists take the names of the other
+# ECOs.
 
 set stage regack
 set input_db $::env(START_DB)
@@ -22,12 +23,36 @@ if {[llength [$block getGlobalConnects]] == 0} {
     global_connect
 }
 
-# New clear
+# New clear and its synchronizer
+source [file join [file dirname [info script]] .. deselect deselect_memories.tcl]
 source [file join [file dirname [info script]] regack_clear.tcl]
-lassign [add_regack_clear $block] removed register nets
-puts "reg_ack clear: [llength $removed] cells removed ([join $removed {, }])"
+lassign [add_regack_clear $block sky130_fd_sc_hd__sdfrtp_1] added removed register flops nets
+puts "reg_ack clear: [llength $added] cells added ([join $added {, }]), [llength $removed] removed\
+    ([join $removed {, }])"
 puts "register [$register getName] at [$register getLocation]"
+
+# Scan
+lassign [stitch_regack_flops $block $register $flops [read_chain_report $::env(CHAIN_REPORT)]] chains stitched
+write_chain_report $chains $reports_dir/scan_chains.rpt
+lappend nets {*}$stitched
+set nets [lsort -unique $nets]
+foreach chain $chains {
+    puts "chain [lindex $chain 0] [lindex $chain 1] [lindex $chain 2]"
+}
 puts "nets routed again: [join $nets {, }]"
+
+# Placement beside the register
+# Fill comes out to open the rows and goes back in the finish stage.
+remove_fillers
+set changed [dict create]
+foreach name $added {
+    set inst [$block findInst $name]
+    $inst setLocation {*}[$register getLocation]
+    $inst setPlacementStatus PLACED
+    dict set changed $name 1
+}
+global_connect
+legalize_changed $changed
 
 # Routing
 global_route -start_incremental
@@ -40,6 +65,9 @@ foreach name $nets {
 global_route -end_incremental -congestion_report_file $reports_dir/congestion_regack.rpt
 detailed_route -output_drc $reports_dir/regack_drc.rpt -droute_end_iter 64 -verbose 1
 
+set file [open $results_dir/swap_changed.txt w]
+puts $file [join $added "\n"]
+close $file
 set file [open $results_dir/swap_removed.txt w]
 puts $file [join $removed "\n"]
 close $file
@@ -49,6 +77,7 @@ close $file
 
 write_db $results_dir/eco_1_swap.odb
 set summary [open $reports_dir/regack_route_summary.txt w]
+puts $summary "cells_added [llength $added]"
 puts $summary "cells_removed [llength $removed]"
 puts $summary "nets_routed_again [llength $nets]"
 puts $summary "router_violations [detailed_route_num_drvs]"

@@ -1,7 +1,8 @@
 # Synthesized netlist of the releases that take the reg_ack clear
 # The start release's synthesized netlist with the clear changed by the
-# layout's own procedure, so that the layout is proved equal to a netlist
-# that it was not written from.
+# layout's own procedure, with plain flops as synthesis gives them before
+# scan is inserted, so that the layout is proved equal to a netlist that it
+# was not written from.
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
@@ -13,6 +14,6 @@ link_design kgeo
 set block [ord::get_db_block]
 
 source [file join [file dirname [info script]] regack_clear.tcl]
-lassign [add_regack_clear $block] removed register nets
-puts "reg_ack clear: [llength $removed] cells removed ([join $removed {, }])"
+lassign [add_regack_clear $block sky130_fd_sc_hd__dfrtp_1] added removed register flops nets
+puts "reg_ack clear: [llength $added] cells added, [llength $removed] removed ([join $removed {, }])"
 write_verilog $::env(REGACK_NETLIST)

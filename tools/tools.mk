@@ -6,7 +6,8 @@ SIM_TOOL    := poppy
 EQUIV_TOOL  := eqcheck
 
 # Every command that the build, the checks and sign-off need on PATH
-REQUIRED_TOOLS := $(SYNTH_TOOL) $(LAYOUT_TOOL) $(SIM_TOOL) $(EQUIV_TOOL) signoff openroad yosys verilator klayout
+REQUIRED_TOOLS := $(SYNTH_TOOL) $(LAYOUT_TOOL) $(SIM_TOOL) $(EQUIV_TOOL) signoff openroad yosys verilator klayout sby \
+	yosys-smtbmc yices-smt2
 
 .PHONY: tools-present
 tools-present:

@@ -116,6 +116,7 @@ include grade90/compact/dropin.mk
 include grade90/compact/bench.mk
 include grade90/compact/units.mk
 include grade90/compact/spacing.mk
+include tb/formal/formal.mk
 include eco/regack/regack.mk
 
 # Reports and picture
@@ -218,7 +219,7 @@ CI_STEPS := ci-signoff ci-flow check-flow-selftest check-floorplan check-floorpl
 	grade90-check-macro-drivers-selftest grade90-cordic-valid grade90-cordic-valid-selftest \
 	compact-place compact-signoff-early fold-compare fold-compare-selftest check-dropin-selftest \
 	compact-check-same-units check-same-units-selftest regack-bench regack-bench-before lane-spacing \
-	lane-spacing-before fold-compare-regack
+	lane-spacing-before fold-compare-regack regack-check-same-units lane-start-proof lane-start-proof-selftest
 
 # Every step runs, and the last line counts them.
 ci:
@@ -233,7 +234,7 @@ clean-flow:
 # layouts that a processor takes, release 1.4 and the two grades of release
 # 2.2. Every part runs, and the last line counts them. signoff-earlier does
 # the same for the seven earlier layouts, which the release notes keep.
-REGACK_SIGNOFF_STEPS := signoff-regack-run signoff-regack-checks regack90-signoff-run regack90-checks \
+REGACK_SIGNOFF_STEPS := lane-start-proof signoff-regack-run signoff-regack-checks regack90-signoff-run regack90-checks \
 	equiv-regack90 equiv-regack90-selftest regack-compact-signoff-run regack-compact-checks equiv-regack-compact \
 	equiv-regack-compact-selftest
 GRADE_SIGNOFF_STEPS := grade90-signoff-run grade90-checks equiv-grade90 grade90-proof-lane grade90-proof-cordic \

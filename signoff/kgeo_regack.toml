@@ -39,7 +39,7 @@ rcx = "build/eco/kit/rcx/rules.openrcx.sky130A.min.calibre"
 # finish stage lists what may differ: the cells that the ECO removed and any
 # cell that repair moved.
 [frozen]
-start = "build/metal/final.odb"
+start = "build/regack/start/metal.odb"
 keep = ["outline", "pins", "pin_order", "ports", "clock_tree", "placement"]
 layers = ["met5", "via4"]
 reason = "the ECO takes reg_ack's asynchronous clear from rst_reg_n, removes the handshake synchronizer's bypass multiplexer and the buffer that drove the old clear, and routes the nets whose pins changed again; repair resizes the rst_reg_n input buffer and buffers its longer net, each listed as it is made"

@@ -28,6 +28,7 @@ $(REGACK_RTL_FILES) &: $(REGACK_STAMP_DIR)/rtl.sha
 	rm -rf $(REGACK_DIR)/rtl
 	mv $(REGACK_DIR)/rtl_patched/rtl $(REGACK_DIR)/rtl
 	rmdir $(REGACK_DIR)/rtl_patched
+	sed 's|build/regack/rtl/|rtl/|' design_regack.json > $(REGACK_DIR)/design.json
 
 # Grade RTL copies, built by the grade's own rules
 grade90-regack-rtl:
@@ -88,7 +89,7 @@ REGACK_FINAL_VIEWS := $(addprefix $(REGACK_FLOW_DIR)/,final.odb final.def final.
 	kgeo_fast.spef frozen_except.toml finish_changed.txt)
 
 .PHONY: regack regack-stage regack-finish regack-gds
-regack: regack-gds $(REGACK_DIR)/synth/kgeo.v $(REGACK_RTL_FILES)
+regack: regack-gds $(REGACK_DIR)/synth/kgeo.v $(REGACK_RTL_FILES) $(REGACK_DIR)/start/metal.odb
 regack-stage: $(REGACK_FLOW_DIR)/eco_1_swap.odb
 regack-finish: $(REGACK_FLOW_DIR)/final.def
 regack-gds: $(REGACK_FLOW_DIR)/kgeo.gds
@@ -113,6 +114,12 @@ $(REGACK_FLOW_DIR)/kgeo.gds: $(REGACK_FLOW_DIR)/final.def scripts/stream_gds.py 
 		-rd gds="$(CELL_GDS) $(SRAM_GDS)" -rd out=$(abspath $@) > $(REGACK_LOG_DIR)/gds.log 2>&1 \
 		|| { tail -n 20 $(REGACK_LOG_DIR)/gds.log; exit 1; }
 	@tail -n 1 $(REGACK_LOG_DIR)/gds.log
+
+# Start of sign-off's comparison with the 1.3 layout
+$(REGACK_DIR)/start/metal.odb: $(METAL_DIR)/final.def eco/frozen_start.tcl $(ECO_KIT_FILES) $(KIT_FILES)
+	@mkdir -p $(@D)
+	LEF_FILES="$(ECO_LEF_FILES)" DEF_FILE=$< START_DB=$@ openroad -exit -no_splash eco/frozen_start.tcl \
+		> $(@D)/frozen_start.log 2>&1 || { tail -n 20 $(@D)/frozen_start.log; exit 1; }
 
 # Synthesized netlist
 # $(1) start netlist, $(2) netlist written
@@ -252,3 +259,10 @@ $(REGACK_FLOW_DIR)/closeup_regack.png: $(REGACK_FLOW_DIR)/final.def scripts/clos
 	klayout -zz -r scripts/closeup_image.py -rd def=$< -rd lefs="$(ECO_LEF_FILES)" \
 		-rd nets='reg_rst_n u_reset_reg.stage\[0\] u_reset_reg.stage\[1\]' -rd area="0 800 80 880" \
 		-rd pixels=600 -rd out=$@
+
+# The two 2.2 grades, as 2.1 against 2.0: every RTL file but the CORDIC
+# pair the same text
+.PHONY: regack-check-same-units
+regack-check-same-units:
+	@$(MAKE) --no-print-directory grade90-regack-rtl compact-regack-rtl
+	$(call check_same_units,$(BUILD_DIR)/grade90_regack/rtl,$(BUILD_DIR)/grade90_compact_regack/rtl,2.2's kgeo_90)

@@ -5,20 +5,21 @@ SAME_UNITS_CHANGED := kgeo_cordic_pair.sv
 
 .PHONY: grade90-check-same-units check-same-units-selftest
 
-# $(1) and $(2) are the 2.0 and 2.1 RTL folders
+# $(1) and $(2) are the 2.0 and 2.1 RTL folders, $(3) names the release of
+# the first when it is not 2.0
 define check_same_units
 	@differ=0; \
 	for file in $$(cd $(1) && ls *.sv) $$(cd $(2) && ls *.sv); do \
 	    test -f $(1)/$$file && test -f $(2)/$$file \
 	        || { echo "FAIL $$file: in one copy only"; differ=1; continue; }; \
 	    if ! cmp -s $(1)/$$file $(2)/$$file && [ "$$file" != "$(SAME_UNITS_CHANGED)" ]; then \
-	        echo "FAIL $$file: differs from 2.0"; differ=1; \
+	        echo "FAIL $$file: differs from $(or $(3),2.0)"; differ=1; \
 	    fi; \
 	done; \
 	cmp -s $(1)/$(SAME_UNITS_CHANGED) $(2)/$(SAME_UNITS_CHANGED) \
-	    && { echo "FAIL $(SAME_UNITS_CHANGED): the same as in 2.0, so the fold is missing"; differ=1; }; \
+	    && { echo "FAIL $(SAME_UNITS_CHANGED): the same as in $(or $(3),2.0), so the fold is missing"; differ=1; }; \
 	test $$differ -eq 0 || exit 1; \
-	echo "PASS $$(cd $(2) && ls *.sv | wc -l) RTL files, all but $(SAME_UNITS_CHANGED) the same text as in 2.0"
+	echo "PASS $$(cd $(2) && ls *.sv | wc -l) RTL files, all but $(SAME_UNITS_CHANGED) the same text as in $(or $(3),2.0)"
 endef
 
 # Run as compact-check-same-units for release 2.1

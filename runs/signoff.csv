@@ -47,6 +47,22 @@ kgeo_90_compact,setup_slack_ns,0.433807
 kgeo_90_compact,synth_cells,42864
 kgeo_90_compact,timed_endpoints,34873
 kgeo_90_compact,wire_length_um,2.57263e+06
+kgeo_90_compact_regack,bench_cycles_per_event,20
+kgeo_90_compact_regack,bench_latency_cycles,101
+kgeo_90_compact_regack,bench_position_error_m,92.5
+kgeo_90_compact_regack,cell_area_um2,579771
+kgeo_90_compact_regack,core_area_um2,3.06281e+06
+kgeo_90_compact_regack,die_area_um2,3.14215e+06
+kgeo_90_compact_regack,excepted_endpoints,342
+kgeo_90_compact_regack,exceptions,11
+kgeo_90_compact_regack,hold_slack_ns,0.038995
+kgeo_90_compact_regack,max_delays_ns,11.111
+kgeo_90_compact_regack,period_ns,11.111
+kgeo_90_compact_regack,power_mw,73.3829
+kgeo_90_compact_regack,setup_slack_ns,0.433807
+kgeo_90_compact_regack,synth_cells,42866
+kgeo_90_compact_regack,timed_endpoints,34881
+kgeo_90_compact_regack,wire_length_um,2.5731e+06
 kgeo_90_regack,bench_cycles_per_event,20
 kgeo_90_regack,bench_latency_cycles,101
 kgeo_90_regack,bench_position_error_m,92.5
@@ -127,3 +143,19 @@ kgeo_metal,setup_slack_ns,0.377685
 kgeo_metal,synth_cells,43427
 kgeo_metal,timed_endpoints,34454
 kgeo_metal,wire_length_um,2.64031e+06
+kgeo_regack,bench_cycles_per_event,20
+kgeo_regack,bench_latency_cycles,100
+kgeo_regack,bench_position_error_m,92.5
+kgeo_regack,cell_area_um2,599878
+kgeo_regack,core_area_um2,3.06281e+06
+kgeo_regack,die_area_um2,3.14215e+06
+kgeo_regack,excepted_endpoints,342
+kgeo_regack,exceptions,11
+kgeo_regack,hold_slack_ns,0.038313
+kgeo_regack,max_delays_ns,12.5
+kgeo_regack,period_ns,12.5
+kgeo_regack,power_mw,70.4162
+kgeo_regack,setup_slack_ns,0.377685
+kgeo_regack,synth_cells,43429
+kgeo_regack,timed_endpoints,34462
+kgeo_regack,wire_length_um,2.64108e+06

@@ -234,6 +234,8 @@ clean-flow:
 # layouts that a processor takes, release 1.4 and the two grades of release
 # 2.2. Every part runs, and the last line counts them. signoff-earlier does
 # the same for the seven earlier layouts, which the release notes keep.
+# SIGNOFF_FLAGS=--release makes the sign-off runs of the 2.2 grades and of
+# 1.4 release runs.
 REGACK_SIGNOFF_STEPS := lane-start-proof signoff-regack-run signoff-regack-checks regack90-signoff-run regack90-checks \
 	equiv-regack90 equiv-regack90-selftest regack-compact-signoff-run regack-compact-checks equiv-regack-compact \
 	equiv-regack-compact-selftest

@@ -102,4 +102,4 @@ grade90-checks:
 	$(call run_steps,$(GRADE_CHECK_STEPS))
 
 grade90-signoff-run: $(GRADE_FLOW_DIR)/kgeo.gds $(GRADE_RTL_FILES)
-	signoff run $(GRADE_SIGNOFF_CONFIG) --out $(GRADE_SIGNOFF_OUT)
+	signoff run $(GRADE_SIGNOFF_CONFIG) --out $(GRADE_SIGNOFF_OUT) $(SIGNOFF_FLAGS)

@@ -215,7 +215,7 @@ signoff-regack-checks: regack
 	$(call run_steps,$(REGACK_CHECK_STEPS))
 
 signoff-regack-run: regack
-	signoff run $(REGACK_SIGNOFF_CONFIG) --out $(REGACK_SIGNOFF_OUT)
+	signoff run $(REGACK_SIGNOFF_CONFIG) --out $(REGACK_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 image-regack: $(REGACK_FLOW_DIR)/kgeo_regack.png
 

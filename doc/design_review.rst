@@ -548,14 +548,16 @@ the wider channels.
        it.
      - serious
      - The slot is reserved at issue, issue is at least 10 cycles apart and
-       nothing holds an event after issue but a free lane, so lane starts
-       stay at least 10 apart in every case. The specification gives the
-       proof, and an assertion at the pair's input checks the spacing.
-     - specification, section Speed grade in the released outline, Input
-       spacing; the assertion in ``kgeo_cordic_pair`` runs in every run of
-       the locked testbench, its back-pressure runs included, and ``make
-       fold-compare-selftest`` shows it failing on inputs 9 cycles apart;
-       ``make fold-compare`` checks ``out_valid`` in every cycle
+       nothing holds an event after issue but a free lane. A lane is ready
+       in its cycle 40 and from cycle 43 on, so lane starts stay at least 8
+       apart in every case, and the pair is correct for inputs 6 or more
+       apart. The specification gives the proof, and an assertion at the
+       pair's input checks the spacing of 8.
+     - specification, sections Lane starts and Speed grade in the released
+       outline, Input spacing; the assertion in ``kgeo_cordic_pair`` runs in
+       every run of the locked testbench and of ``make lane-spacing``, which
+       makes the lanes start 8 cycles apart; ``make fold-compare-regack``
+       checks ``out_valid`` in every cycle with inputs 8 or more apart
    * - 48
      - A fold by two puts a pass-dependent mux on each shift, a loop-back
        mux and a pass select with about 96 loads per stage into the stage's
@@ -574,6 +576,21 @@ the wider channels.
        shifts, one 2:1 mux level at stage 0 only, four select copies);
        record Compact 01 (trial placement); the sign-off slack of
        ``kgeo_90_compact``
+   * - 49
+     - A core reset alone clears ``reg_ack`` at once, through the
+       asynchronous output of the handshake synchronizer, at any phase of
+       ``clk_reg``, while the register master, which the core reset leaves
+       alone, goes on sampling it. A fall inside the master's setup and hold
+       window can leave its flops disagreeing.
+     - serious
+     - ``reg_ack`` takes its clear from a synchronizer of ``rst_reg_n``
+       alone, and a core reset reaches it through the edge-aligned
+       handshake reset, on the second ``clk_reg`` edge (releases 1.4 and
+       2.2).
+     - specification, sections Resets and reg_ack clear; ``make
+       regack-bench``, which fails on every earlier release (``make
+       regack-bench-before``); the sign-off fault
+       ``reg_ack_cleared_by_core_reset``
 
 Checked and found sound
 -----------------------

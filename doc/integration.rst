@@ -130,7 +130,8 @@ third ``clk_core`` edge after ``rst_core_n`` rises, and the register port
 leaves reset at the third ``clk_reg`` edge after the later of the two reset
 pins rises. Inside the block each reset pin has 12.5 ns to reach its
 synchronizers, and in functional operation it needs no timing against
-either clock at the top level.
+either clock at the top level. ``clk_reg`` may stop between accesses, with
+``reg_req`` and ``reg_ack`` low, and the core runs on.
 
 Port budgets
 ------------
@@ -194,8 +195,9 @@ every event this long. An event that comes earlier is still solved, with the
 ``att_fallback`` status bit set.
 
 Software must stop the event link and wait for ``STATUS`` bit 1 low before it
-changes a constant, and stop the attitude link while it changes the alignment
-quaternion. Tables can be loaded while events flow, in regions that no event
+changes a constant. Stop the attitude link and wait 512 ``clk_core`` cycles
+before writing ``ALIGN_Q0`` to ``ALIGN_Q3``, since the last sample is
+composed up to 512 cycles after its last word. Tables can be loaded while events flow, in regions that no event
 in flight uses.
 
 Test
@@ -470,7 +472,8 @@ figure                                release 1.2               ``kgeo_90``
 ====================================  ========================  ===========================
 ``clk_core``                          80 MHz (12.5 ns)          90 MHz (11.111 ns)
 events, two lanes at 20 cycles each   4 M events/s              4.5 M events/s
-latency, measured                     100 cycles                101 cycles
+latency of an event alone             98 cycles                 99 cycles
+latency, most measured                100 cycles                101 cycles
 latency, at most                      105 cycles                102 cycles
 die                                   2,495.04 x 1,259.36 um    2,539.20 x 1,281.12 um
 power on the workload                 70.4 mW                   74.2 mW
@@ -485,8 +488,9 @@ Throughput and latency
 Each of the two lanes still starts an event every 40 cycles, so the block
 takes 4.5 M events/s at 90 MHz. The result buffer gains an input register,
 which adds one cycle from acceptance to ``res_valid``. The sustained
-workload measured 20.00 cycles per event and 101 cycles of latency on the
-RTL and on both netlists of the final layout (record Grade 08), and the latency table of the
+workload measured 20.00 cycles per event and at most 101 cycles of latency
+on the RTL and on both netlists of the final layout (record Grade 08), an
+event alone takes 99, and the latency table of the
 specification (section Speed grade kgeo_90) bounds it at 102 cycles. Both
 stay within the 110-cycle bound, and in time the latency is shorter than
 in release 1.2 (1.12 us against 1.25 us). An event that queues behind
@@ -617,8 +621,10 @@ What the top level must check
   time each with its own views.
 * The drop of the processor's grid up to the strap ends of each copy, within
   49.4 mV.
-* The latency of 101 cycles (102 at most) where the packetizer counts in
-  cycles.
+* The latency where the packetizer counts in cycles: 99 cycles for an
+  event alone, 101 at the most measured on the workload, where a ray that
+  reaches a lane 41 or 42 cycles after the lane's previous start waits for
+  cycle 43, and 102 at most.
 
 Views of the grade
 ~~~~~~~~~~~~~~~~~~
@@ -675,7 +681,8 @@ figure                                release 1.3       release 2.0       releas
 ====================================  ================  ================  ================
 ``clk_core``                          80 MHz            90 MHz            90 MHz
 events, two lanes at 20 cycles each   4 M events/s      4.5 M events/s    4.5 M events/s
-latency, measured                     100 cycles        101 cycles        101 cycles
+latency of an event alone             98 cycles         99 cycles         99 cycles
+latency, most measured                100 cycles        101 cycles        101 cycles
 latency, at most                      105 cycles        102 cycles        102 cycles
 die                                   2,495.04 x        2,539.20 x        2,495.04 x
                                       1,259.36 um       1,281.12 um       1,259.36 um
@@ -695,7 +702,7 @@ How 2.1 differs from 2.0
   the latitude pass. Every result bit is that of 2.0. The pair gives a
   result 23 cycles after its input, or 24 when the input meets a latitude
   pass at the first stage, which the block's latency bound of 102 cycles
-  already covers. The measured latency is 101 cycles, as in 2.0.
+  already covers. The most measured latency is 101 cycles, as in 2.0.
 * The netlist, layout, clock tree and views are 2.1's own. The scan chains
   hold 1,174 or 1,175 ``clk_core`` flops (8,221 in all) besides the 86
   ``clk_reg`` flops of chain 0.
@@ -733,8 +740,9 @@ supply feeds and routing blockages, and must check again:
   the block's worst rail drops 4.6 mV of the 54 mV, which leaves the
   processor's grid 49.4 mV (2.75%) up to the strap ends, fed at x = 1.0 um
   and x = 2,494.04 um as for 1.3. Both are estimates, as in section Power.
-* As for 2.0, the event link's hold at 90 MHz, and the latency of 101
-  cycles (102 at most) where the packetizer counts in cycles.
+* As for 2.0, the event link's hold at 90 MHz, and the latency where the
+  packetizer counts in cycles (99 for an event alone, 101 at the most
+  measured, 102 at most).
 
 Views of release 2.1
 ~~~~~~~~~~~~~~~~~~~~
@@ -744,6 +752,58 @@ Views of release 2.1
 reads them back. ``make handoff`` and ``make check-views`` include them.
 They have the names of the 2.0 views, ``kgeo.def`` and
 ``kgeo_scan_chains.rpt`` included, and only the folder tells them apart.
+
+Releases 1.4 and 2.2
+--------------------
+
+Releases 1.4 and 2.2 replace the three layouts that a processor took, each
+in place: 1.4 replaces 1.3, and 2.2 replaces 2.0 (``kgeo_90``) and 2.1
+(``kgeo_90_compact``). Each is a functional ECO of the layout that it
+replaces, with the same die, pins and their order, memories, grid and
+clock trees, and with the function, register map and targets of that
+layout. One register changes: ``reg_ack`` is cleared by a synchronizer of
+``rst_reg_n`` alone, so a core reset alone lowers it on the second
+``clk_reg`` edge after ``rst_core_n`` falls (the third when the fall comes
+within a flop's setup time of the first edge), and ``reg_ack`` changes only
+on ``clk_reg`` edges while the register master runs. In the layouts that
+they replace, a core reset lowered ``reg_ack`` at once, at any phase of
+``clk_reg``. The figures come from the clean ``make signoff`` of commit
+426938a with its release runs (record Sign-off 09).
+
+====================================  ================  ================  ================
+figure                                release 1.4       release 2.2,      release 2.2,
+                                                        ``kgeo_90``       ``kgeo_90_compact``
+====================================  ================  ================  ================
+replaces                              1.3               2.0               2.1
+``clk_core``                          80 MHz            90 MHz            90 MHz
+latency of an event alone             98 cycles         99 cycles         99 cycles
+latency, most measured                100 cycles        101 cycles        101 cycles
+latency, at most                      105 cycles        102 cycles        102 cycles
+power on the workload                 70.4 mW           74.2 mW           73.4 mW
+drop in the block, worst rail         4.5 mV (0.25%)    4.6 mV (0.26%)    4.6 mV (0.25%)
+``clk_reg`` scan chain (chain 0)      88 flops          88 flops          88 flops
+sign-off                              SIGNOFF PASS      SIGNOFF PASS      SIGNOFF PASS
+====================================  ================  ================  ================
+
+What the processor must check again
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The register master. ``reg_ack`` now stays high for up to two ``clk_reg``
+  edges of a core reset that meets a held access, and falls on a
+  ``clk_reg`` edge. A master that is reset with the core must still treat
+  ``reg_ack`` as low once its own reset is asserted.
+* Scan. Chain 0 holds 88 flops, two more than before: the synchronizer's
+  two flops sit just ahead of ``reg_ack``. The tester's chain 0 patterns
+  and its shift count change, and ``kgeo_scan_chains.rpt`` in the grades'
+  views lists the new order. Chains 1 to 7 are as before.
+* Timing. The ``reg_`` interface and the ``clk_reg`` arrivals are to be
+  read again from the new models; the ECO moved no cell, and the views
+  check found the models within 6.7 ps (1.4), 6.0 ps (2.2, ``kgeo_90``) and 7.9 ps (2.2,
+  ``kgeo_90_compact``) at ss and 2.2 ps at ff of flat timing.
+
+The views are in ``build/handoff/regack``, ``build/handoff/grade90_regack``
+and ``build/handoff/grade90_compact_regack`` (``make handoff``, read back by
+``make check-views``), with the names of the views that they replace.
 
 Estimates
 ---------

@@ -51,11 +51,12 @@ with its data stable until the transfer. Ready may change at any time and
 does not wait for valid.
 
 The event buffer holds eight events. ``ev_ready`` is high whenever it has
-room and the core is out of reset. The attitude store takes the five words of
-a sample and then holds ``att_ready`` low until the sample is composed and
-written (at most 512 cycles). A sample with more than five words keeps
-``att_ready`` high until ``att_last`` and is then dropped as one sample. The
-result buffer holds eight results.
+room and the core is out of reset. ``att_ready`` stays high from a sample's
+first word to its ``att_last``. After the ``att_last`` of any sample, dropped
+or not, it may be low for up to 512 cycles while the sample is composed and
+written. A sample with other than five words is dropped as one sample. The
+result buffer holds eight results. Results leave in the order in which their
+events were accepted.
 
 Register port
 -------------
@@ -63,13 +64,20 @@ Register port
 The port uses a four-phase handshake on ``clk_reg``. The master raises
 ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable. The block
 performs the access in ``clk_core`` and raises ``reg_ack``, with ``reg_rdata``
-valid for a read. The master then lowers ``reg_req`` and the block lowers
-``reg_ack``. The next request may be raised once ``reg_ack`` is low. An
+valid for a read. The master then lowers ``reg_req``, and the block lowers
+``reg_ack`` at the first ``clk_reg`` edge at which ``reg_req`` is low. The
+next request may be raised once ``reg_ack`` is low. An
 access takes at most 12 ``clk_reg`` cycles from ``reg_req`` to ``reg_ack``
 while events flow at the block's rate. A request raised as a reset ends is
 counted from the cycle in which the port leaves reset, three ``clk_reg`` edges
 after the later of the two reset pins rises. Write data is ignored on reads, and
 ``reg_rdata`` is 0 after a write.
+
+``reg_ack`` changes only on ``clk_reg`` edges, except that ``rst_reg_n``
+clears it at once. When ``rst_core_n`` falls alone, ``reg_ack`` falls on the
+second ``clk_reg`` edge after it (the third when the fall comes within a
+flop's setup time of the first edge), stays low until the reset has ended,
+and never rises during it.
 
 Register map
 ------------
@@ -139,7 +147,10 @@ constant register write and events        a constant is sampled by each unit whe
 alignment write and sample composition    each alignment word is read as the composition
                                           reaches it, so a sample composed across writes of
                                           ``ALIGN_Q0`` to ``ALIGN_Q3`` mixes old and new words.
-                                          Stop the attitude link while the alignment changes.
+                                          The last sample is composed up to 512 cycles after
+                                          its last word. Stop the attitude link and wait 512
+                                          ``clk_core`` cycles before writing ``ALIGN_Q0`` to
+                                          ``ALIGN_Q3``.
 sample write and event lookup             the lookup is indivisible; a sample's valid bit and
                                           newest period change only between lookups.
 reset during a register access            the access is dropped or completed whole; ``reg_ack``

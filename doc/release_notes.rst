@@ -2,21 +2,27 @@ Kosciusko-GEO release notes
 ===========================
 
 Kosciusko-GEO is released as a set of configurations of one block, each
-with its own sign-off configuration. A release adds one configuration and
-leaves the layouts of the earlier releases as they are.
+with its own sign-off configuration. A release adds configurations and
+leaves the layouts of the earlier releases as they are. A processor takes
+the three layouts of releases 1.4 and 2.2, which replace those of 1.3, 2.0
+and 2.1.
 
-=======  ============================  ================================  ===========================
-release  configuration                 sign-off configuration            built from
-=======  ============================  ================================  ===========================
-1.0      frozen design, installed kit  ``signoff/kgeo.toml``             the RTL at freeze
-1.0      ECO onto the kit update       ``signoff/kgeo_eco.toml``         the frozen routed layout
-1.1      memory clock gates            ``signoff/kgeo_memclk.toml``      the ECO's routed layout
-1.2      memory deselect               ``signoff/kgeo_deselect.toml``    the 1.1 routed layout
-1.3      clock rule, metal-only ECO    ``signoff/kgeo_metal.toml``       the 1.2 routed layout
-2.0      90 MHz grade                  ``signoff/kgeo_90.toml``          its own RTL, from synthesis
-2.1      90 MHz grade, released        ``signoff/kgeo_90_compact.toml``  the grade's RTL with its CORDIC
-         outline                                                         pair folded, from synthesis
-=======  ============================  ================================  ===========================
+=======  =============================  =======================================  ===============================
+release  configuration                  sign-off configuration                   built from
+=======  =============================  =======================================  ===============================
+1.0      frozen design, installed kit   ``signoff/kgeo.toml``                    the RTL at freeze
+1.0      ECO onto the kit update        ``signoff/kgeo_eco.toml``                the frozen routed layout
+1.1      memory clock gates             ``signoff/kgeo_memclk.toml``             the ECO's routed layout
+1.2      memory deselect                ``signoff/kgeo_deselect.toml``           the 1.1 routed layout
+1.3      clock rule, metal-only ECO     ``signoff/kgeo_metal.toml``              the 1.2 routed layout
+2.0      90 MHz grade                   ``signoff/kgeo_90.toml``                 its own RTL, from synthesis
+2.1      90 MHz grade, released         ``signoff/kgeo_90_compact.toml``         the grade's RTL with its CORDIC
+         outline                                                                 pair folded, from synthesis
+1.4      reg_ack clear, functional ECO  ``signoff/kgeo_regack.toml``             the 1.3 routed layout
+2.2      90 MHz grade, reg_ack clear    ``signoff/kgeo_90_regack.toml``          the 2.0 routed layout
+2.2      90 MHz grade, released         ``signoff/kgeo_90_compact_regack.toml``  the 2.1 routed layout
+         outline, reg_ack clear
+=======  =============================  =======================================  ===============================
 
 The figures of a release come from one ``make signoff`` of a clean checkout
 of the commit named for them, and from the release runs made with
@@ -27,6 +33,52 @@ Sign-off 07 and Grade 09), and the six configurations before 2.1 were the
 same again in the release 2.1 build (record Sign-off 08). All seven
 configurations ended in SIGNOFF PASS in their release runs, and the
 project's own checks passed on all seven layouts.
+
+Targets and results of the earlier releases
+-------------------------------------------
+
+The README gives the targets and results of the three layouts that a
+processor takes. These are those of the seven earlier layouts, which the
+releases keep. The run row names the record in ``runs/`` and the commit
+that the layouts were built from, and the latency is the most measured on
+the workload (an event alone takes 98 cycles at 80 MHz and 99 in the
+grades).
+
+==============================  ==============  ============  ============  ============  ============  ============  ============  ============
+target                          limit           frozen        ECO           release 1.1   release 1.2   release 1.3   release 2.0   release 2.1
+                                                design                                                                (90 MHz)      (90 MHz)
+==============================  ==============  ============  ============  ============  ============  ============  ============  ============
+run (commit)                                    signoff_04    signoff_04    signoff_05    signoff_06    signoff_07    grade_08      signoff_08
+                                                (0ae8ee4)     (0ae8ee4)     (0131f40)     (5a6ca17)     (8e9eaaf)     (82daa31)     (d60b436)
+setup, ss 1.60 V 100 C, 5% OCV  12.5 ns, >= 0   +0.759 ns     +0.380 ns     +0.378 ns     +0.378 ns     +0.378 ns     +0.456 ns at  +0.434 ns at
+                                                                                                                      11.111 ns     11.111 ns
+hold, slow and fast corners     >= 0            +0.124 ns     +0.133 ns     +0.127 ns     +0.124 ns     +0.122 ns     +0.104 ns     +0.113 ns
+scan shift at 20 MHz, setup     >= 0            +9.878 ns     +9.733 ns     +9.740 ns     +9.738 ns     +9.783 ns     +8.161 ns     +8.293 ns
+scan shift at 20 MHz, hold      >= 0            +0.124 ns     +0.133 ns     +0.134 ns     +0.133 ns     +0.133 ns     +0.104 ns     +0.113 ns
+throughput, cycles per event    <= 20           20.00         20.00         20.00         20.00         20.00         20.00         20.00
+latency, most measured          <= 110 cycles   100           100           100           100           100           101           101
+position error, rays within     <= 150 m        92.5 m        92.5 m        92.5 m        92.5 m        92.5 m        92.5 m        92.5 m
+6 deg of nadir
+static IR drop per rail         <= 3%           0.30%         0.30%         0.25%         0.25%         0.25%         0.26%         0.25%
+                                                (5.4 mV)      (5.4 mV)      (4.4 mV)      (4.5 mV)      (4.5 mV)      (4.6 mV)      (4.6 mV)
+power, sustained workload       none set        81.6 mW       82.8 mW       69.9 mW       70.4 mW       70.4 mW       74.2 mW       73.4 mW
+utilization, routed, 2:1 core   45 +- 2%        45.06%        46.75%        46.80%        46.83%        46.83%        43.81%        45.31%
+die area, fixed at RTL freeze   <= 3,142,200    3,142,154     3,142,154     3,142,154     3,142,154     3,142,154     3,253,020     3,142,154
+                                um2             um2           um2           um2           um2           um2           um2, own      um2,
+                                                                                                                      outline,      released
+                                                                                                                      <= 3,253,100  outline
+signal layers                   met1 to met4    met1 to met4  met1 to met4  met1 to met4  met1 to met4  met1 to met4  met1 to met4  met1 to met4
+withdrawn cells of the update   none in the     4,980         0             0             0             0             0             0
+                                ECO             (installed
+                                                kit)
+layout equal to its reference   proved          —             proved        proved        proved        proved        proved        proved
+outline, pins, macros, grid     unchanged       —             unchanged     unchanged     unchanged     unchanged     own outline,  as in 1.3,
+                                                                                                                      locked        checked
+synthesized cells               <= 117,000      43,285        43,395        43,419        43,427        43,427        47,013        42,864
+                                (1.5 x 78,000)
+clock skew (sign-off)           none set        0.38 ns       0.42 ns       0.42 ns       0.42 ns       0.42 ns       0.38 ns       0.51 ns
+port skew                       none set        0.20 ns       0.23 ns       0.23 ns       0.23 ns       0.23 ns       0.22 ns       0.21 ns
+==============================  ==============  ============  ============  ============  ============  ============  ============  ============
 
 Release 1.0
 -----------
@@ -334,6 +386,63 @@ handoff-grade90_compact``, read back by ``make
 check-views-grade90_compact``), and the integration notes give release 2.1
 a section of its own.
 
+Releases 1.4 and 2.2
+--------------------
+
+Releases 1.4 (commit @REL@) and 2.2 replace the three layouts that a
+processor took, 1.3, 2.0 and 2.1, and leave every earlier layout as it is.
+They mend two faults of the RTL:
+
+* In every earlier release a core reset alone lowers ``reg_ack`` at once,
+  at any phase of ``clk_reg``, because its clear came from the
+  asynchronous output of the ``clk_reg`` handshake synchronizer, which
+  either reset pin clears. The register master, which a core reset does not
+  reset, can then sample it inside its setup and hold window. In 1.4 and
+  2.2 a synchronizer of ``rst_reg_n`` alone clears it, and a core reset
+  alone lowers it on the second ``clk_reg`` edge (specification, Resets).
+* In release 2.1 lane starts come 8 or 9 cycles apart when a ray meets a
+  lane in its cycle 41 or 42, and the folded CORDIC pair's assertion of 10
+  stops every simulation of such legal traffic, though the layout, which
+  carries no assertion, loses no result. The pair is correct for inputs 6
+  or more cycles apart, and 2.2 asserts the lanes' 8 (specification, Lane
+  starts and Speed grade in the released outline, Input spacing). Releases
+  1.3 and 2.0 take a pair input in every cycle, so only their documents
+  changed.
+
+Each layout is a functional ECO of the one it replaces (specification,
+section reg_ack clear), so the earlier ECO stages, the metal-only ECO of
+1.3 included, stay in its build. The figures come from the clean ``make
+signoff`` of commit 426938a with its release runs (record Sign-off 09).
+
+========================  ==============  ================  ========================
+figure                    1.4             2.2, ``kgeo_90``  2.2, ``kgeo_90_compact``
+========================  ==============  ================  ========================
+start layout              1.3             2.0               2.1
+cells added, removed,     6, 2, 2, 0      4, 2, 1, 0        4, 2, 1, 0
+resized, moved
+nets routed again         241             54                17
+setup at ss (sign-off)    +0.378 ns       +0.456 ns         +0.434 ns
+hold, worst corner        +0.038 ns       +0.031 ns         +0.039 ns
+power on the workload     70.4 mW         74.2 mW           73.4 mW
+drop, worst rail          4.5 mV (0.25%)  4.6 mV (0.26%)    4.6 mV (0.25%)
+equivalence with the RTL  1,116 of 1,116  1,119 of 1,119    1,107 of 1,107
+========================  ==============  ================  ========================
+
+The ECO removes the old bypass multiplexer and the hold buffer behind it,
+adds the synchronizer's two scan flops and its multiplexer beside
+``reg_ack``, and its finish stage resizes the ``rst_reg_n`` input buffer and
+buffers its longer net. Every other cell keeps its place and size. The
+worst hold of each layout is the new clear's removal check at ff. The
+router moved wires of a few clock nets next to the changed nets, and every
+rule net stays within the tree's rule (``make clock-ndr-regack`` against
+1.3, and the grades' clock reports).
+
+``make signoff`` signs off the three layouts with their own checks and
+equivalence, and ``make signoff-earlier`` the seven before them. CI adds
+the reg_ack bench, the lane spacing bench and the pair comparison with
+inputs 8 or more apart, each with the run on the release it mends, which
+must fail.
+
 Estimates and limits of the checks
 ----------------------------------
 
@@ -444,3 +553,27 @@ processor's top level:
 * The open items of the 1.2 function hold for the grade too: the scan-order
   rules, the copy in reset drawing its memories' clock power, the four
   mutant survivors and the event link's hold.
+* The layouts before 1.4 and 2.2 keep their faults, since they stay as they
+  are: a core reset alone lowers ``reg_ack`` at any phase of ``clk_reg`` in
+  all of them, and release 2.1's pair assertion stops simulations in which
+  the lanes start 8 or 9 cycles apart.
+* The locked testbench checks ``reg_ack`` low at every ``clk_reg`` edge of
+  either reset, which 1.4 and 2.2 do not do for up to two edges of a core
+  reset that meets a held access. None of its runs holds an access across a
+  core reset, so it passes, and the reg_ack bench checks that case
+  (verification notes, Releases 1.4 and 2.2).
+* The worst hold of the three new layouts, +0.031 to +0.039 ns, is the
+  removal check of ``reg_ack``'s new clear at ff, below the flow's hold
+  margin of 50 ps, which the finish stage does not pad.
+* The 150 m position error is the specification's bound for rays within
+  6 deg of nadir, where the geometry run draws them. Towards the limb the
+  error grows with the range's amplification (specification, Error budget),
+  and no run of the project measures it there.
+* The reg_ack bench and the lane spacing bench run on the RTL only, and the
+  lane start proof models the front end as a fixed delay and the clock
+  gates by a behavioural model of the kit's cell.
+* Release 2.2 repeats structure too: the finish stage of ``eco/regack``
+  repeats the ECO finish stage's antenna and fill loops, its stage repeats
+  the routing steps of the earlier ECO stages, its grade and 1.4 make rules
+  have the same shape, and the two new benches repeat the set-up and the
+  port list of the top-level benches.

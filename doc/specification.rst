@@ -111,11 +111,16 @@ CORDIC pair               + ``CORDIC_LATENCY``         ``kgeo_cordic_pair``
 result buffer             + 2 (``res_valid``)          ``kgeo_result_buffer``
 ========================  ===========================  =========================
 
-``LANE_LATENCY`` is at most 48 cycles and a lane starts a new event 40 cycles
-after its previous start. ``CORDIC_LATENCY`` is at most 26. The latency from
-acceptance on the event link to ``res_valid`` is therefore at most
-1 + 28 + 48 + 26 + 2 = 105 cycles, within the 110-cycle bound. The measured
-figure is in the README with the run that made it.
+``LANE_LATENCY`` is 44 cycles, of the 48 that the budget allows, and
+``CORDIC_LATENCY`` is 23 cycles, of 26 (in the folded pair of section Speed
+grade in the released outline, 23, or 24 when the input waits). An event
+alone therefore takes 1 + 28 + 44 + 23 + 2 = 98 cycles from acceptance on
+the event link to ``res_valid``, and the budget bounds every event without
+back-pressure to 1 + 28 + 48 + 26 + 2 = 105 cycles, within the 110-cycle
+bound. A lane takes a new event 40 or 43 cycles after its previous start,
+or at any time once it is idle (section Solver lane program), so a ray that
+reaches a lane in its cycle 41 or 42 waits up to 2 cycles. The measured
+figures are in the README with the run that made them.
 
 Flow control
 ~~~~~~~~~~~~
@@ -140,6 +145,34 @@ adds up to 160 cycles with two lanes. The burst run of the testbench checks
 that bound as ``latency <= 105 + 20 * (events ahead)``, where the events
 ahead are those accepted earlier whose lane has not started when the event is
 accepted.
+
+Lane starts
+~~~~~~~~~~~
+
+Successive lane starts come at least 8 cycles apart, and the lane results,
+which follow their starts by ``LANE_LATENCY``, reach the CORDIC pair at
+least 8 cycles apart too. Counted from a lane's last start, the lane is busy
+in cycles 1 to 39, 41 and 42 and ready in cycle 40 and from cycle 43 on.
+Rays are ready at issue + 28 at the earliest, at least 10 cycles apart, and
+start in issue order on the lowest ready lane. With ``s(k)`` the start of
+event ``k`` and ``r(k)`` the cycle in which its ray is ready:
+
+* If event ``k - 1`` waited 2 cycles or less, ``s(k) >= r(k) >= r(k - 1) +
+  10 >= s(k - 1) + 8``.
+* If it waited 3 cycles or more, both lanes were busy for 3 cycles in a row,
+  which only cycles 1 to 39 after a start give. Event ``k - 1`` then took
+  its lane at that lane's cycle 40, ``s(k - 1) = p + 40`` for the lane's
+  previous start ``p``. The other lane was busy too, so its last start ``q``
+  came after ``p``, and ``q >= p + 8`` by the same rule for the earlier
+  starts. That lane is busy until ``q + 40`` and the first until
+  ``s(k - 1) + 40``, so ``s(k) >= p + 48 = s(k - 1) + 8``.
+
+Back-pressure only delays issue, which keeps both rules, and a reset clears
+every event in flight. The spacing of 8 occurs: events accepted at cycles 0,
+11, 41 and 51 start lanes at 29, 40, 72 and 80, and the third waits 2
+cycles. ``make lane-start-proof`` proves the bound by induction on the
+dispatcher's RTL with both lanes, with any issue pattern and any pop of the
+result link, and reaches the spacing of 8.
 
 Attitude store
 --------------
@@ -464,9 +497,13 @@ of the first CORDIC's ``x`` at a small horizontal radius and from the rounded
 angle table.
 Near the sub-satellite point the largest term is the attitude's rounding
 down to Q1.22 before the rotation, which gives about 60 m. The geometry run
-holds every event inside the disc, away from the limb, to 150 m of the
-double-precision result. The measured figure is
-recorded in the README with the run that made it.
+draws its rays within 6 deg of nadir, which reach about 38 deg of Earth
+central angle from the sub-satellite point, and holds those events to 150 m
+of the double-precision result. The 150 m bound holds in that region only.
+Further towards the limb, near 81 deg, the amplification above lets
+results that equal the specified arithmetic bit for bit lie further from
+the double-precision point, and no run of the project measures them. The
+measured figure is recorded in the README with the run that made it.
 
 Resets
 ------
@@ -479,18 +516,27 @@ reset              effect
 =================  ============================================================
 ``rst_core_n``     clears the event buffer, every event in flight, the result
                    buffer, the attitude store's valid bits, newest period and
-                   dropped count, the configuration registers (to their reset
-                   values) and the core side of the register port. The
-                   tables and the memories keep their contents. ``ev_ready``,
-                   ``att_ready`` and ``res_valid`` are low while it is
-                   asserted and until the synchronizer releases.
+                   dropped count, the configuration registers, ``ATT_SLOT``
+                   and ``EVENT_COUNT`` (to their reset values) and the core
+                   side of the register port. The tables and the memories
+                   keep their contents. ``ev_ready``, ``att_ready`` and
+                   ``res_valid`` are low while it is asserted and until the
+                   synchronizer releases.
 ``rst_reg_n``      clears the ``clk_reg`` side of the register port and the
-                   core side of the handshake. ``reg_ack`` is low. Events,
-                   samples and configuration go on undisturbed.
+                   core side of the handshake, and ``reg_ack`` at once.
+                   Events, samples, configuration, ``ATT_SLOT`` and
+                   ``EVENT_COUNT`` go on undisturbed.
 =================  ============================================================
 
 The register-port handshake spans both domains, so its state on each side is
-cleared while either reset is asserted. An access in progress is then dropped
+cleared while either reset is asserted. ``reg_ack`` is a ``clk_reg`` output,
+and a core reset alone does not reset the register master, so ``reg_ack``
+changes only on ``clk_reg`` edges then: the edge-aligned handshake reset
+clears the state behind it after the first ``clk_reg`` edge, and ``reg_ack``
+falls on the second edge after ``rst_core_n`` falls (the third when the fall
+comes within a flop's setup time of the first) and stays low until the
+reset has ended. Only ``rst_reg_n``, which resets the master too, clears
+``reg_ack`` at once (section reg_ack clear). An access in progress is then dropped
 or completed whole, never written in part: memory inputs come from flops
 without asynchronous reset, and the logic that drives them is reset
 synchronously, after the synchronizer, so chip select is removed on a clock
@@ -1375,8 +1421,8 @@ the new wires, the base and the power grid against 1.2, antennas, and every
 target at every corner and in both modes, with the same function, latency
 and throughput. The figures are in record Metal 02.
 
-Speed grade in the released outline (release 2.1)
--------------------------------------------------
+Speed grade in the released outline (releases 2.1 and 2.2)
+----------------------------------------------------------
 
 Release 2.1 is the 90 MHz grade with the function, clocks, ports and
 targets of release 2.0, built in the released outline as a drop-in for
@@ -1524,35 +1570,24 @@ cycle, and synthesis spends the rest on area. ``out_valid`` is the register
 Input spacing
 ~~~~~~~~~~~~~
 
-The folded pair has no ready, so it relies on lane results that reach it
-at least 10 cycles apart in every case, back-pressure included. Lane
-results follow lane starts by the fixed ``LANE_LATENCY``, so it is enough
-that lane starts are 10 or more cycles apart. The dispatcher reserves a
-result-buffer slot at issue and issues at least 10 cycles apart, and after
-issue nothing but a free lane holds an event. Rays start lanes in issue
-order, each at issue + 28 at the earliest, and a lane is busy for 40
-cycles after its start. Let t(k) be the start of the k-th event:
-
-* If event k - 1 started at issue + 28, event k starts at issue(k) + 28
-  or later, and issue(k) >= issue(k - 1) + 10, so t(k) >= t(k - 1) + 10.
-* If event k - 1 waited, both lanes were busy, and it took the one that
-  was free first, whose previous start t(i) came before the other lane's
-  t(m). Event k then needs the other lane, free at t(m) + 40. Earlier
-  starts are 10 or more apart, so t(m) >= t(i) + 10 and
-  t(k) >= t(i) + 50 = t(k - 1) + 10.
-
-Back-pressure on ``res_ready`` only delays issue, which keeps both rules,
-and a reset clears every event in flight. An assertion at the pair's input
-checks the spacing in every simulation: it fails if ``in_valid`` comes 1 to
-9 cycles after an earlier ``in_valid``.
+The folded pair has no ready, so it must take an input in any cycle that
+the lanes can give one. An event waits in the input register for one cycle
+at most, so inputs 2 or more cycles apart never overwrite a waiting one, and
+an event holds its side FIFO entry from its ``in_valid`` to its
+``out_valid``, at most 24 cycles, so the four entries serve inputs 6 or more
+cycles apart. The lanes start events at least 8 cycles apart (section Lane
+starts), and lane results keep that spacing. An assertion at the pair's
+input checks exactly that spacing in every simulation: it fails if
+``in_valid`` comes 1 to 7 cycles after an earlier ``in_valid``
+(``grade90/compact/80_input_spacing.patch``).
 
 Latency
 ~~~~~~~
 
 Event i leaves the pair 23 cycles after its ``in_valid``, or 24 when it
 waits. It waits when its ``in_valid`` comes exactly 11 cycles after the
-previous event's, or 12 when that one waited too, and results leave in
-input order. The wait never adds more than one cycle to an event, so every
+previous event's, or 12 when that one waited too (two spacings add up to 16
+or more, so no earlier event matters), and results leave in input order. The wait never adds more than one cycle to an event, so every
 event stays within the bound that ``CORDIC_LATENCY`` (at most 26) sets, and
 the latency table of the 90 MHz grade (section Speed grade kgeo_90, Latency)
 stands as it is. From acceptance to ``res_valid`` that is at most 1 + 28 +
@@ -1596,6 +1631,54 @@ drives (``PORT_DRIVERS_BUFFERED``), because a delay cell's bent delay table
 made the timing model read the result link up to 10.5 ps late at the top
 level's load (record Compact 02).
 
+reg_ack clear (releases 1.4 and 2.2)
+------------------------------------
+
+Releases 1.4 and 2.2 change the clear of one register in the three layouts
+that a processor takes: ``reg_ack`` is cleared by a reset synchronizer of
+``rst_reg_n`` alone on ``clk_reg``, ``u_reset_reg``, so a core reset reaches
+it on ``clk_reg`` edges only (section Resets). Each release is
+``eco/regack/rtl.patch`` on the RTL of the release that it replaces, and a
+functional ECO on that release's routed layout.
+
+=======  ============================  ===================  ==================================
+release  configuration                 start layout         RTL
+=======  ============================  ===================  ==================================
+1.4      ``kgeo_regack``               1.3, 80 MHz          1.2 with the patch
+2.2      ``kgeo_90_regack``            2.0, 90 MHz, own     2.0 with the patch
+                                       outline
+2.2      ``kgeo_90_compact_regack``    2.1, 90 MHz,         2.1 with the patch and the folded
+                                       released outline     pair's input spacing set to 8
+=======  ============================  ===================  ==================================
+
+``u_reset_reg`` is a ``kgeo_reset_sync`` like the others: ``rst_reg_n``
+clears its two flops at once, the second releases ``reg_ack``'s clear on
+the second ``clk_reg`` edge after ``rst_reg_n`` rises, and in scan mode the
+pin passes straight through. The register's data input stays
+``reg_hold_next``, which the edge-aligned handshake reset holds low from the
+second ``clk_reg`` edge after ``rst_core_n`` falls.
+
+The ECO stage (``eco/regack/regack.tcl``) adds the two flops as scan flops
+on ``reg_ack``'s leaf clock net and its multiplexer, stitches the flops into
+the ``clk_reg`` chain just ahead of ``reg_ack`` (88 flops in chain 0),
+removes the handshake synchronizer's bypass multiplexer and the buffers
+that drove only the old clear, and routes again only the nets whose pins
+changed. The finish stage (``eco/regack/finish.tcl``) repairs slew, load and
+fanout with the ECO's 10% slew margin and timing only where it fails, so
+that no cell away from the change is padded, then adds diodes where the
+antenna rule needs them, fills the rows and writes the views. Sign-off
+holds every other cell of the start layout to its place, with the cells
+that the finish stage lists and the two new clock sinks. The synthesized
+netlist of the start release is changed by the same procedure with plain
+flops (``eco/regack/synth_netlist.tcl``), and each layout is proved equal to
+its RTL.
+
+``make regack`` builds release 1.4 in ``build/regack``. ``make regack90-X``
+and ``make regack-compact-X`` run the grade's make target ``grade90-X`` for
+the two layouts of release 2.2 (``make regack90-gds``, for example), in
+``build/grade90_regack`` and ``build/grade90_compact_regack``, each from its
+start layout, which its own grade builds.
+
 Module boundaries
 -----------------
 
@@ -1629,8 +1712,8 @@ only. Data registers carry no reset; valid bits, counters and state do.
   ``in_valid`` (pulse), ``px``, ``py``, ``zl``, ``tag``, ``amp``,
   ``status[3:0]`` in; ``out_valid`` (pulse at in + ``CORDIC_LATENCY``),
   ``lat[23:0]``, ``lon[23:0]``, ``out_tag``, ``out_amp``, ``out_status`` out.
-  ``in_valid`` pulses come at least 6 cycles apart (the lanes give 10 or
-  more).
+  ``in_valid`` pulses come at least 6 cycles apart (the lanes give 8 or
+  more, section Lane starts).
 
 ``kgeo_result_buffer``
   ``in_valid`` (pulse), ``tag``, ``lat``, ``lon``, ``amp``, ``status`` in;
@@ -1809,6 +1892,7 @@ previous event.
 ``ready`` is high when no event is still issuing (every event in flight has
 reached cycle 43) or when the only event in flight is in its cycle 40. A start
 in cycle 41 would issue kz in the slot of Zl, so ``ready`` stays low until Zl
-has issued. The lane therefore takes a new event every 40 cycles under load
-and at once when idle. Two events at most are in flight, and each has its own
+has issued. The lane therefore takes a new event 40 cycles after its
+previous start under load, 43 cycles after it when the next ray arrives in
+cycle 41 or 42, and at once when idle. Two events at most are in flight, and each has its own
 cycle counter.

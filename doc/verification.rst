@@ -60,8 +60,9 @@ core reset                link readies and ``res_valid`` low during the
                           reset and its synchronizer, ``ev_ready`` and
                           ``att_ready`` high at the third ``clk_core`` edge
                           after release, none of them ever unknown
-``reg_ack``               low during either reset, rises only on a request,
-                          held until ``reg_req`` falls, never unknown
+``reg_ack``               low at every ``clk_reg`` edge while either reset is
+                          asserted, rises only on a request, held until
+                          ``reg_req`` falls, never unknown
 ``reg_rdata``             steady while ``reg_ack`` is high, 0 after a write,
                           and for a read the model's value at the start or
                           the end of the access (or the value before a sample
@@ -709,3 +710,77 @@ These rest on simulation alone, and stand as listed weaknesses:
   of the always-clocked control registers only from the random power-up
   state. Its resets always last two edges or more, as the synchronizer
   gives them.
+
+Releases 1.4 and 2.2
+--------------------
+
+The locked testbench and model are unchanged, and the RTL of each release
+runs them through sign-off. Two faults of the RTL have benches of their own,
+each written from the specification by another author than the RTL, run in
+CI, and each seen to fail on the release that it mends.
+
+============================  ================================================  =====================================
+bench                         what it runs and checks                           before the mend
+============================  ================================================  =====================================
+``make regack-bench``         the whole block (``tb/unit/regack_reset_tb.sv``)  ``make regack-bench-before``: on the
+                              on the 1.4 RTL and both 2.2 RTL copies: a read    1.2 (and 1.3), 2.0 and 2.1 RTL
+                              of ``ATT_SLOT`` held at ``reg_ack`` high while    ``reg_ack`` falls off a ``clk_reg``
+                              ``rst_core_n`` falls alone, 13 ns after a         edge in 27 of 27 core resets, and
+                              ``clk_reg`` edge and at 26 more phases; every     the target passes only on that
+                              change of ``reg_ack`` must come at a ``clk_reg``
+                              edge, it must fall on the second edge, stay low
+                              to the end of the reset, and the access held
+                              across the reset must then complete with the
+                              reset value; ``rst_reg_n`` alone must clear it
+                              at once
+``make lane-spacing``         the whole block (``tb/unit/lane_spacing_tb.sv``)  ``make lane-spacing-before``: on the
+                              on the three RTL copies, five seeds: events       2.1 RTL the pair's assertion fails 23
+                              accepted at 0, 11, 41 and 51, 84 patterns         times at 8 cycles and 4 at 9 on
+                              around them, a backlog of 40 events behind        seed 1, while every result is right
+                              them and a random stream of 600, every result
+                              field against the model; the least spacing of
+                              the pair's inputs must be 8
+``make fold-compare-regack``  the folded pair of 2.2 against the 2.0 pair as    the comparison's own self-test, as
+                              for 2.1, inputs 8 or more cycles apart, with      for 2.1
+                              runs of 8 and 9 and the spacing 11 that makes
+                              an input wait
+============================  ================================================  =====================================
+
+``make lane-start-proof`` (``tb/formal/lane_spacing.sv``) proves by
+k-induction that lane starts come at least 8 cycles apart, on the real
+dispatcher with two real lanes, those of ``rtl`` and those of the grade:
+``head_valid`` is free, ``result_pop`` may pop whenever an event is in
+flight, and rays reach the dispatcher 26 cycles after issue, as the front
+end's fixed pipeline gives them. A cover reaches starts 8 apart. ``make
+lane-start-proof-selftest`` shows the proof failing with the bound raised to
+9 (starts 72 and 80), on a lane ready again in its cycle 39 (starts 7
+apart), and the cover unreached on a lane also ready in cycle 41. The
+clock gates take a behavioural model of the kit's gate cell in the proof,
+the front end is a fixed delay there, and resets come only at power-up.
+
+On the case that the fault describes, all three copies start lanes at 29,
+40, 72 and 80 and give latencies of 98, 98, 100 and 98 cycles at 80 MHz,
+99, 99, 101 and 99 in 2.2's ``kgeo_90`` and 99, 100, 101 and 99 in 2.2's
+``kgeo_90_compact``, whose second event waits one cycle at stage 0. With a
+backlog the lanes stay 8 cycles apart, and the pair's inputs alternate 8
+and 32 cycles apart. The fold comparison passed five seeds of 5,000 events
+(seed 1: 1,471 gaps of 8, 965 of 9, 640 of 11 and 577 events that waited).
+
+Each configuration carries the reg_ack fault as a ``[[fault]]``
+(``tests/faults/regack_core_reset_clear.patch``, which puts the core reset
+back on the clear), and ``kgeo_90_compact_regack`` asks its pair for 9
+cycles, which the lane spacing bench must fail. ``make equiv-regack``,
+``make equiv-regack90`` and ``make equiv-regack-compact`` prove each layout
+equal to its RTL, and each start layout is found not equal to the new RTL
+at ``reg_ack``'s clear (``make equiv-regack-selftest``,
+``equiv-regack90-selftest`` and ``equiv-regack-compact-selftest``).
+
+These are not covered, and stand as listed weaknesses:
+
+* The locked testbench checks ``reg_ack`` low at every ``clk_reg`` edge of
+  either reset, which the mended RTL does not do for the first edge of a
+  core reset that meets a held access. None of its runs holds an access
+  across a core reset, so it passes, and the reg_ack bench checks that case.
+* The benches are zero-delay RTL simulations. The third-edge case of a
+  reset that falls within a flop's setup time of a ``clk_reg`` edge is not
+  simulated, and the new benches do not run on the netlists.

@@ -73,3 +73,7 @@ compact_02a_all_stages_shared,signoff_slack,0.439,0.000,0.119,,0,568713,compact_
 compact_02b_medium_synthesis,finish,,,,,0,568863,compact_02_closure_in_released_outline
 compact_02c_five_stages_shared,signoff,0.431,0.000,0.111,,0,600049,compact_02_closure_in_released_outline
 signoff_08_release_compact,release,0.434,0.000,0.113,,0,579706,signoff_08_release_2_1
+regack_01a_clear_from_pin_grade90,signoff,0.456,0.000,0.104,,0,606260,regack_01_reg_ack_clear_eco
+regack_01b_synchronizer_grade90,signoff,0.456,0.000,0.031,,0,606330,regack_01_reg_ack_clear_eco
+regack_01c_synchronizer_compact,signoff,0.434,0.000,0.039,,0,579771,regack_01_reg_ack_clear_eco
+regack_01d_synchronizer_metal,signoff,0.378,0.000,0.038,,0,599878,regack_01_reg_ack_clear_eco

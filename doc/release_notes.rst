@@ -389,7 +389,7 @@ a section of its own.
 Releases 1.4 and 2.2
 --------------------
 
-Releases 1.4 (commit @REL@) and 2.2 replace the three layouts that a
+Releases 1.4 and 2.2 (commit dd0aab7) replace the three layouts that a
 processor took, 1.3, 2.0 and 2.1, and leave every earlier layout as it is.
 They mend two faults of the RTL:
 

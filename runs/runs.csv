@@ -77,3 +77,6 @@ regack_01a_clear_from_pin_grade90,signoff,0.456,0.000,0.104,,0,606260,regack_01_
 regack_01b_synchronizer_grade90,signoff,0.456,0.000,0.031,,0,606330,regack_01_reg_ack_clear_eco
 regack_01c_synchronizer_compact,signoff,0.434,0.000,0.039,,0,579771,regack_01_reg_ack_clear_eco
 regack_01d_synchronizer_metal,signoff,0.378,0.000,0.038,,0,599878,regack_01_reg_ack_clear_eco
+signoff_09_release_regack,release,0.378,0.000,0.038,,0,599878,signoff_09_releases_1_4_2_2
+signoff_09_release_regack90,release,0.456,0.000,0.031,,0,606330,signoff_09_releases_1_4_2_2
+signoff_09_release_compact_regack,release,0.434,0.000,0.039,,0,579771,signoff_09_releases_1_4_2_2

@@ -218,7 +218,7 @@ CI_STEPS := ci-signoff ci-flow check-flow-selftest check-floorplan check-floorpl
 	grade90-place grade90-signoff-early grade90-lane-mac-bench grade90-deselect-bench check-clock-ndr-selftest \
 	grade90-check-macro-drivers-selftest grade90-cordic-valid grade90-cordic-valid-selftest \
 	compact-place compact-signoff-early fold-compare fold-compare-selftest check-dropin-selftest \
-	compact-check-same-units check-same-units-selftest regack-bench regack-bench-before lane-spacing \
+	compact-check-same-units check-same-units-selftest regack-bench regack-bench-before regack-bench-selftest lane-spacing \
 	lane-spacing-before fold-compare-regack regack-check-same-units lane-start-proof lane-start-proof-selftest
 
 # Every step runs, and the last line counts them.

@@ -209,7 +209,7 @@ regack-bench-figures:
 REGACK_CHECK_STEPS := regack-bench regack-bench-before lane-spacing clock-ndr-regack check-withdrawn-regack \
 	check-floorplan-regack clock-report-regack check-xstate-regack check-scan-regack check-macro-drivers-regack \
 	check-macro-drivers-deselect-selftest memory-timing-regack scan-tables-regack scan-tables-selftest \
-	scan-tables-selftest-memclk deselect-bench regack-bench-figures equiv-regack equiv-regack-selftest
+	scan-tables-selftest-memclk deselect-bench regack-bench-figures equiv-regack equiv-regack-selftest regack-bench-selftest
 
 signoff-regack-checks: regack
 	$(call run_steps,$(REGACK_CHECK_STEPS))

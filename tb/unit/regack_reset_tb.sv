@@ -14,6 +14,8 @@ module regack_reset_tb;
     localparam real         SWEEP_FIRST = 1.0;
     localparam real         SWEEP_STEP = 2.0;
     localparam int          RANDOM_OFFSETS = 6;
+    localparam real         ACCESS_FIRST = 0.5;
+    localparam real         ACCESS_STEP = 2.0;
     localparam int          FALL_EDGE = 2;
     localparam int          PORT_RELEASE_EDGES = 3;
     localparam int          ACK_CYCLES_MAX = 12;
@@ -133,6 +135,7 @@ module regack_reset_tb;
     // in which rst_reg_n falls.
     int  ack_changes = 0;
     int  ack_rises = 0;
+    int  ack_rise_edge = 0;
     int  ack_fall_edge = 0;
     real ack_fall_time = -1.0;
 
@@ -144,6 +147,7 @@ module regack_reset_tb;
             end else begin
                 if (reg_ack) begin
                     ack_rises++;
+                    ack_rise_edge = reg_edges;
                 end else begin
                     ack_fall_edge = reg_edges;
                     ack_fall_time = $realtime;
@@ -324,6 +328,106 @@ module regack_reset_tb;
         write_slot();
     endtask
 
+    // Core reset alone at a time within an access
+    // rst_core_n falls delay ns after the request rose. The length of an
+    // access varies by a cycle with the phase of the two clocks, so reg_ack
+    // can already be high at the fall in the last cycle of the sweep. When it
+    // is low, it may rise at the first clk_reg edge after the fall, for an
+    // access that the core has answered, and then carries the read data of
+    // ATT_SLOT. When it is high, it must not rise again. Either way it must
+    // be low from the third edge on and not rise again until the port leaves
+    // reset. The request is still held then, so it is served again and reads
+    // the reset value.
+    int access_cases = 0;
+    int access_cases_completed = 0;
+    int access_cases_high = 0;
+    real access_window = 0.0;
+
+    task automatic access_reset_case(input real delay);
+        logic [31:0] rdata;
+        bit          done;
+        real         fall_time;
+        int          edges_at_fall;
+        int          rises_at_fall;
+        int          rises_after;
+        bit          high_at_fall;
+        string       where;
+
+        access_cases++;
+        where = $sformatf("rst_core_n %0.3f ns after reg_req rose", delay);
+        raise_request(1'b0, ADDR_ATT_SLOT, rng.next());
+        #(delay);
+        high_at_fall = reg_ack === 1'b1;
+        if (high_at_fall) begin
+            access_cases_high++;
+        end else if (reg_ack !== 1'b0) begin
+            fail($sformatf("reg_ack unknown before the core reset within an access, %s", where));
+        end
+        fall_time = $realtime;
+        edges_at_fall = reg_edges;
+        rises_at_fall = ack_rises;
+        rst_core_n = 1'b0;
+
+        @(posedge clk_reg);
+        #(SAMPLE_DELAY);
+        if (reg_ack === 1'b1 && !high_at_fall) begin
+            access_cases_completed++;
+            if (reg_rdata !== slot_value) begin
+                fail($sformatf("reg_ack rose at the first edge of the core reset with %08h, expected %08h, %s",
+                               reg_rdata, slot_value, where));
+            end
+        end
+        repeat (FALL_EDGE) begin
+            @(posedge clk_reg);
+        end
+        #(SAMPLE_DELAY);
+        if (reg_ack !== 1'b0) begin
+            fail($sformatf("reg_ack still high %0d clk_reg edges after rst_core_n fell, %s", FALL_EDGE + 1, where));
+        end
+        rises_after = ack_rises - rises_at_fall;
+        if (rises_after > 1 || (rises_after == 1 && (high_at_fall || ack_rise_edge != edges_at_fall + 1))) begin
+            fail($sformatf("reg_ack rose %0d times in the core reset, the last at edge %0d after the fall, %s",
+                           rises_after, ack_rise_edge - edges_at_fall, where));
+        end
+        rises_at_fall = ack_rises;
+
+        hold_reset(fall_time);
+        rst_core_n = 1'b1;
+        repeat (PORT_RELEASE_EDGES) begin
+            @(posedge clk_reg);
+        end
+        #(SAMPLE_DELAY);
+        if (ack_rises != rises_at_fall) begin
+            fail($sformatf("reg_ack rose during the core reset or before the port left it, %s", where));
+        end
+
+        slot_value = 32'd0;
+        wait_ack("held read of ATT_SLOT after a core reset within an access", rdata, done);
+        if (done && rdata !== slot_value) begin
+            fail($sformatf("held read of ATT_SLOT after a core reset within an access gave %08h, expected %08h, %s",
+                           rdata, slot_value, where));
+        end
+        drop_request();
+        write_slot();
+    endtask
+
+    // Time from the request to the edge on which reg_ack rises, with no reset
+    task automatic measure_access();
+        logic [31:0] rdata;
+        bit          done;
+        real         start;
+        raise_request(1'b0, ADDR_ATT_SLOT, rng.next());
+        start = $realtime;
+        wait_ack("read of ATT_SLOT to time an access", rdata, done);
+        if (done) begin
+            access_window = last_reg_edge - start;
+            if (rdata !== slot_value) begin
+                fail($sformatf("read of ATT_SLOT to time an access gave %08h, expected %08h", rdata, slot_value));
+            end
+        end
+        drop_request();
+    endtask
+
     // Register port reset alone with an access held at reg_ack high
     // The master is reset with the port and drops its request. reg_ack must
     // fall in the time step of the reset, and ATT_SLOT keeps its value.
@@ -377,7 +481,7 @@ module regack_reset_tb;
 
     // Watchdog
     initial begin
-        #200us;
+        #500us;
         fail("watchdog: the run did not finish");
         $display("BENCH FAIL %0d errors", errors);
         $finish;
@@ -411,6 +515,15 @@ module regack_reset_tb;
             core_reset_case(rng.uniform(EDGE_CLEARANCE, REG_PERIOD - EDGE_CLEARANCE));
         end
 
+        // Core resets across an access, up to the edge on which reg_ack rises
+        measure_access();
+        for (real delay = ACCESS_FIRST; delay < access_window - EDGE_CLEARANCE; delay += ACCESS_STEP) begin
+            access_reset_case(delay);
+        end
+        for (int index = 0; index < RANDOM_OFFSETS; index++) begin
+            access_reset_case(rng.uniform(EDGE_CLEARANCE, access_window - EDGE_CLEARANCE));
+        end
+
         port_reset_case(REPORT_OFFSET);
         expect_slot("last read of ATT_SLOT");
 
@@ -421,6 +534,9 @@ module regack_reset_tb;
         end
 
         $display("FIGURE core_reset_cases %0d", core_cases);
+        $display("FIGURE access_reset_cases %0d", access_cases);
+        $display("FIGURE access_resets_completed %0d", access_cases_completed);
+        $display("FIGURE access_resets_at_reg_ack_high %0d", access_cases_high);
         $display("FIGURE port_reset_cases %0d", port_cases);
         $display("FIGURE accesses %0d", accesses);
         $display("FIGURE longest_access_cycles %0d", longest_access);

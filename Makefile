@@ -118,6 +118,7 @@ include grade90/compact/units.mk
 include grade90/compact/spacing.mk
 include tb/formal/formal.mk
 include eco/regack/regack.mk
+include tb/probe/probe.mk
 
 # Reports and picture
 reports: $(REPORT_DIR)/place_summary.txt

@@ -207,8 +207,8 @@ and the interface description.
      - The error budget understated the amplification of ``B``'s
        truncation away from the sub-satellite point.
      - minor
-     - Text corrected with the figures against latitude, and a 150 m bound
-       inside the disc.
+     - Text corrected with the figures against latitude; the geometry run
+       holds its own rays within 6 deg of nadir to 150 m.
      - geometry run (``position_error_m``)
    * - 22
      - A replay of three recent samples (periods 99, 100, 101 with

@@ -788,10 +788,11 @@ sign-off                              SIGNOFF PASS      SIGNOFF PASS      SIGNOF
 What the processor must check again
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The register master. ``reg_ack`` now stays high for up to two ``clk_reg``
-  edges of a core reset that meets a held access, and falls on a
-  ``clk_reg`` edge. A master that is reset with the core must still treat
-  ``reg_ack`` as low once its own reset is asserted.
+* The register master. At the first two ``clk_reg`` edges of a core reset
+  alone, ``reg_ack`` can stay high, or rise for an access that the core
+  answered before the reset. It changes only on ``clk_reg`` edges. A master
+  that is reset with the core must still treat ``reg_ack`` as low once its
+  own reset is asserted.
 * Scan. Chain 0 holds 88 flops, two more than before: the synchronizer's
   two flops sit just ahead of ``reg_ack``. The tester's chain 0 patterns
   and its shift count change, and ``kgeo_scan_chains.rpt`` in the grades'

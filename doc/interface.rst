@@ -74,10 +74,11 @@ after the later of the two reset pins rises. Write data is ignored on reads, and
 ``reg_rdata`` is 0 after a write.
 
 ``reg_ack`` changes only on ``clk_reg`` edges, except that ``rst_reg_n``
-clears it at once. When ``rst_core_n`` falls alone, ``reg_ack`` falls on the
-second ``clk_reg`` edge after it (the third when the fall comes within a
-flop's setup time of the first edge), stays low until the reset has ended,
-and never rises during it.
+clears it at once. When ``rst_core_n`` falls alone, ``reg_ack`` can still
+rise at the first ``clk_reg`` edge after it, for an access that the core
+answered before the reset, with its read data. It falls on the second edge
+(the third when the fall comes within a flop's setup time of the first
+edge) and stays low until the reset has ended.
 
 Register map
 ------------
@@ -153,9 +154,9 @@ alignment write and sample composition    each alignment word is read as the com
                                           ``ALIGN_Q3``.
 sample write and event lookup             the lookup is indivisible; a sample's valid bit and
                                           newest period change only between lookups.
-reset during a register access            the access is dropped or completed whole; ``reg_ack``
-                                          stays low and the master retries after reset. A request
-                                          held across a reset is served once both resets end.
+reset during a register access            the access is dropped or completed whole. A master that
+                                          saw no ``reg_ack`` retries after reset. A request held
+                                          across a reset is served once both resets end.
 reset during a table write                the word is written whole or not at all.
 ========================================  ==========================================================
 

@@ -57,8 +57,8 @@ scan shift at 20 MHz, setup     >= 0            +9.878 ns     +9.733 ns     +9.7
 scan shift at 20 MHz, hold      >= 0            +0.124 ns     +0.133 ns     +0.134 ns     +0.133 ns     +0.133 ns     +0.104 ns     +0.113 ns
 throughput, cycles per event    <= 20           20.00         20.00         20.00         20.00         20.00         20.00         20.00
 latency, most measured          <= 110 cycles   100           100           100           100           100           101           101
-position error, rays within     <= 150 m        92.5 m        92.5 m        92.5 m        92.5 m        92.5 m        92.5 m        92.5 m
-6 deg of nadir
+position error, geometry run    <= 150 m        92.5 m        92.5 m        92.5 m        92.5 m        92.5 m        92.5 m        92.5 m
+(rays within 6 deg of nadir)
 static IR drop per rail         <= 3%           0.30%         0.30%         0.25%         0.25%         0.25%         0.26%         0.25%
                                                 (5.4 mV)      (5.4 mV)      (4.4 mV)      (4.5 mV)      (4.5 mV)      (4.6 mV)      (4.6 mV)
 power, sustained workload       none set        81.6 mW       82.8 mW       69.9 mW       70.4 mW       70.4 mW       74.2 mW       73.4 mW
@@ -558,17 +558,17 @@ processor's top level:
   all of them, and release 2.1's pair assertion stops simulations in which
   the lanes start 8 or 9 cycles apart.
 * The locked testbench checks ``reg_ack`` low at every ``clk_reg`` edge of
-  either reset, which 1.4 and 2.2 do not do for up to two edges of a core
-  reset that meets a held access. None of its runs holds an access across a
-  core reset, so it passes, and the reg_ack bench checks that case
-  (verification notes, Releases 1.4 and 2.2).
+  either reset. At the first two edges of a core reset alone, 1.4 and 2.2
+  can hold ``reg_ack`` high, or raise it at the first edge for an access
+  that the core answered before the reset. The locked testbench's runs
+  pass, so none of them meets either case at an edge that it checks, and
+  the reg_ack bench checks both (verification notes, Releases 1.4 and 2.2).
 * The worst hold of the three new layouts, +0.031 to +0.039 ns, is the
   removal check of ``reg_ack``'s new clear at ff, below the flow's hold
   margin of 50 ps, which the finish stage does not pad.
-* The 150 m position error is the specification's bound for rays within
-  6 deg of nadir, where the geometry run draws them. Towards the limb the
-  error grows with the range's amplification (specification, Error budget),
-  and no run of the project measures it there.
+* The 150 m bound is the geometry run's, on its own rays within 6 deg of
+  nadir. Other rays in that region can lie further away, up to about
+  215 m near 6 deg from nadir (specification, Error budget).
 * The reg_ack bench and the lane spacing bench run on the RTL only, and the
   lane start proof models the front end as a fixed delay and the clock
   gates by a behavioural model of the kit's cell.

@@ -489,8 +489,8 @@ ground in metres. The dominant terms are the 2**-22 direction quantum, which
 gives 8.6 m at a range of 36,000 km, the 8 m position quantum, and the
 truncation of ``B`` to whole units. The range amplifies the last by
 ``|B| / sqrtD - 1``, which is 5.6 at the sub-satellite point and grows
-towards the limb (about 8 at 36 deg latitude, 16 at 60 deg), so the ground
-error grows from a few tens of metres near the sub-satellite point to a few
+towards the limb (about 8 at 36 deg latitude, 16 at 60 deg), so this term
+grows from a few tens of metres near the sub-satellite point to a few
 hundred metres beyond 70 deg. The CORDIC pair adds up to 13 LSB of
 latitude (about 30 m) near 80 deg and about 7 LSB elsewhere, from the floor
 of the first CORDIC's ``x`` at a small horizontal radius and from the rounded
@@ -498,9 +498,13 @@ angle table.
 Near the sub-satellite point the largest term is the attitude's rounding
 down to Q1.22 before the rotation, which gives about 60 m. The geometry run
 draws its rays within 6 deg of nadir, which reach about 38 deg of Earth
-central angle from the sub-satellite point, and holds those events to 150 m
-of the double-precision result. The 150 m bound holds in that region only.
-Further towards the limb, near 81 deg, the amplification above lets
+central angle from the sub-satellite point, and holds those rays to 150 m
+of the double-precision result. Other rays in that region can lie further
+away, for some attitudes and satellite longitudes. A random sweep of the
+specified arithmetic (record Geometry 01) found up to 141 m within 3.5 deg
+of nadir, 152 m from 3.5 to 4 deg, 193 m from 5 to 5.5 deg and 215 m from
+5.5 to 6 deg. These are the largest errors that the sweep found, not
+bounds. Further towards the limb, near 81 deg, the amplification above lets
 results that equal the specified arithmetic bit for bit lie further from
 the double-precision point, and no run of the project measures them. The
 measured figure is recorded in the README with the run that made it.
@@ -532,10 +536,11 @@ The register-port handshake spans both domains, so its state on each side is
 cleared while either reset is asserted. ``reg_ack`` is a ``clk_reg`` output,
 and a core reset alone does not reset the register master, so ``reg_ack``
 changes only on ``clk_reg`` edges then: the edge-aligned handshake reset
-clears the state behind it after the first ``clk_reg`` edge, and ``reg_ack``
-falls on the second edge after ``rst_core_n`` falls (the third when the fall
-comes within a flop's setup time of the first) and stays low until the
-reset has ended. Only ``rst_reg_n``, which resets the master too, clears
+clears the state behind it after the first ``clk_reg`` edge. An access that
+the core answered before the reset can still raise ``reg_ack`` at that first
+edge, with its read data. ``reg_ack`` falls on the second edge after
+``rst_core_n`` falls (the third when the fall comes within a flop's setup
+time of the first) and stays low until the reset has ended. Only ``rst_reg_n``, which resets the master too, clears
 ``reg_ack`` at once (section reg_ack clear). An access in progress is then dropped
 or completed whole, never written in part: memory inputs come from flops
 without asynchronous reset, and the logic that drives them is reset

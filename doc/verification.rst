@@ -135,7 +135,7 @@ Runs
        boresight, events inside the disc, on the grid's edges and corners,
        at the limb and just beyond it
      - ``FIGURE position_error_m`` at most 150 m against double precision
-       within 6 degrees of nadir, limb and off-Earth bits, limb rays and the
+       on its rays within 6 degrees of nadir, limb and off-Earth bits, limb rays and the
        largest discriminants in both lanes
    * - ``saturation``
      - three optics, three satellite positions (beyond the wrap of ``Cn``,
@@ -717,7 +717,9 @@ Releases 1.4 and 2.2
 The locked testbench and model are unchanged, and the RTL of each release
 runs them through sign-off. Two faults of the RTL have benches of their own,
 each written from the specification by another author than the RTL, run in
-CI, and each seen to fail on the release that it mends.
+CI, and each seen to fail on the release that it mends. The reg_ack bench's
+core resets within an access were added afterwards, from the
+specification's section Resets as it stands now.
 
 ============================  ================================================  =====================================
 bench                         what it runs and checks                           before the mend
@@ -725,14 +727,21 @@ bench                         what it runs and checks                           
 ``make regack-bench``         the whole block (``tb/unit/regack_reset_tb.sv``)  ``make regack-bench-before``: on the
                               on the 1.4 RTL and both 2.2 RTL copies: a read    1.2 (and 1.3), 2.0 and 2.1 RTL
                               of ``ATT_SLOT`` held at ``reg_ack`` high while    ``reg_ack`` falls off a ``clk_reg``
-                              ``rst_core_n`` falls alone, 13 ns after a         edge in 27 of 27 core resets, and
-                              ``clk_reg`` edge and at 26 more phases; every     the target passes only on that
-                              change of ``reg_ack`` must come at a ``clk_reg``
-                              edge, it must fall on the second edge, stay low
-                              to the end of the reset, and the access held
-                              across the reset must then complete with the
-                              reset value; ``rst_reg_n`` alone must clear it
-                              at once
+                              ``rst_core_n`` falls alone, 13 ns after a         edge in every core reset that meets
+                              ``clk_reg`` edge and at 26 more phases; every     it high (31, 30 and 30 on seed 1),
+                              change of ``reg_ack`` must come at a ``clk_reg``  and the target passes only on that.
+                              edge, it must fall on the second edge, stay low   ``make regack-bench-selftest``: a
+                              to the end of the reset, and the access held      handshake reset one edge later
+                              across the reset must then complete with the      raises ``reg_ack`` at the second
+                              reset value; ``rst_core_n`` falling alone at 2    edge, and a reply register cleared
+                              ns steps across a read, from just after           by that reset gives 0 with the
+                              ``reg_req`` rises to the edge on which            first edge's ``reg_ack``
+                              ``reg_ack`` rises, and at 6 random times:
+                              ``reg_ack`` may rise only at the first edge
+                              after the fall, with the read data of
+                              ``ATT_SLOT``, must be low from the third edge,
+                              and the held request is served again after the
+                              reset; ``rst_reg_n`` alone must clear it at once
 ``make lane-spacing``         the whole block (``tb/unit/lane_spacing_tb.sv``)  ``make lane-spacing-before``: on the
                               on the three RTL copies, five seeds: events       2.1 RTL the pair's assertion fails 23
                               accepted at 0, 11, 41 and 51, 84 patterns         times at 8 cycles and 4 at 9 on
@@ -778,9 +787,11 @@ at ``reg_ack``'s clear (``make equiv-regack-selftest``,
 These are not covered, and stand as listed weaknesses:
 
 * The locked testbench checks ``reg_ack`` low at every ``clk_reg`` edge of
-  either reset, which the mended RTL does not do for the first edge of a
-  core reset that meets a held access. None of its runs holds an access
-  across a core reset, so it passes, and the reg_ack bench checks that case.
+  either reset. At the first two edges of a core reset alone, the mended
+  RTL can hold ``reg_ack`` high, or raise it at the first edge for an
+  access that the core answered before the reset. The locked testbench's
+  runs pass, so none of them meets either case at an edge that it checks,
+  and the reg_ack bench checks both.
 * The benches are zero-delay RTL simulations. The third-edge case of a
   reset that falls within a flop's setup time of a ``clk_reg`` edge is not
   simulated, and the new benches do not run on the netlists.

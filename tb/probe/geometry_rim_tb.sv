@@ -287,34 +287,20 @@ module geometry_rim_tb;
     endtask
 
     initial begin
-        longint unsigned seed;
-        int scenes;
-        int rays;
-        real lon_low;
-        real lon_high;
-        real tilt_max;
-        int any_yaw;
-        if (!$value$plusargs("seed=%d", seed)) begin
-            seed = 1;
-        end
-        if (!$value$plusargs("scenes=%d", scenes)) begin
-            scenes = 20;
-        end
-        if (!$value$plusargs("rays=%d", rays)) begin
-            rays = 200;
-        end
-        if (!$value$plusargs("lon_low=%f", lon_low)) begin
-            lon_low = -180.0;
-        end
-        if (!$value$plusargs("lon_high=%f", lon_high)) begin
-            lon_high = 180.0;
-        end
-        if (!$value$plusargs("tilt_max=%f", tilt_max)) begin
-            tilt_max = 0.004;
-        end
-        if (!$value$plusargs("any_yaw=%d", any_yaw)) begin
-            any_yaw = 0;
-        end
+        longint unsigned seed = 1;
+        int scenes = 20;
+        int rays = 200;
+        real lon_low = -180.0;
+        real lon_high = 180.0;
+        real tilt_max = 0.004;
+        int any_yaw = 0;
+        void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("scenes=%d", scenes));
+        void'($value$plusargs("rays=%d", rays));
+        void'($value$plusargs("lon_low=%f", lon_low));
+        void'($value$plusargs("lon_high=%f", lon_high));
+        void'($value$plusargs("tilt_max=%f", tilt_max));
+        void'($value$plusargs("any_yaw=%d", any_yaw));
         void'($value$plusargs("min_deg=%f", min_deg));
         $display("sweep: seed %0d, %0d scenes of %0d rays, longitude %0.1f to %0.1f deg, tilt up to %0.4f rad, any yaw %0d, rays from %0.2f deg",
                  seed, scenes, rays, lon_low, lon_high, tilt_max, any_yaw, min_deg);

@@ -255,6 +255,33 @@ module regack_reset_tb;
         end
     endtask
 
+    // End of a core reset alone with the request still held
+    // reg_ack must not rise from rises_before on until the port leaves
+    // reset; the request is then served again and reads the reset value.
+    // A fresh write gives ATT_SLOT a value again.
+    task automatic end_core_reset(input real fall_time, input int rises_before, input string what,
+                                  input string where);
+        logic [31:0] rdata;
+        bit          done;
+        hold_reset(fall_time);
+        rst_core_n = 1'b1;
+        repeat (PORT_RELEASE_EDGES) begin
+            @(posedge clk_reg);
+        end
+        #(SAMPLE_DELAY);
+        if (ack_rises != rises_before) begin
+            fail($sformatf("reg_ack rose during the core reset or before the port left it, %s", where));
+        end
+
+        slot_value = 32'd0;
+        wait_ack(what, rdata, done);
+        if (done && rdata !== slot_value) begin
+            fail($sformatf("%s gave %08h, expected %08h, %s", what, rdata, slot_value, where));
+        end
+        drop_request();
+        write_slot();
+    endtask
+
     // Core reset alone with an access held at reg_ack high
     // rst_core_n falls offset ns after the clk_reg edge that follows the one
     // on which reg_ack rose. reg_ack must hold through the next edge, fall on
@@ -308,24 +335,7 @@ module regack_reset_tb;
                            FALL_EDGE, where));
         end
 
-        hold_reset(fall_time);
-        rst_core_n = 1'b1;
-        repeat (PORT_RELEASE_EDGES) begin
-            @(posedge clk_reg);
-        end
-        #(SAMPLE_DELAY);
-        if (ack_rises != rises_at_fall) begin
-            fail($sformatf("reg_ack rose during the core reset or before the port left it, %s", where));
-        end
-
-        slot_value = 32'd0;
-        wait_ack("held read of ATT_SLOT after the core reset", rdata, done);
-        if (done && rdata !== slot_value) begin
-            fail($sformatf("held read of ATT_SLOT after the core reset gave %08h, expected %08h, %s", rdata,
-                           slot_value, where));
-        end
-        drop_request();
-        write_slot();
+        end_core_reset(fall_time, rises_at_fall, "held read of ATT_SLOT after the core reset", where);
     endtask
 
     // Core reset alone at a time within an access
@@ -344,8 +354,6 @@ module regack_reset_tb;
     real access_window = 0.0;
 
     task automatic access_reset_case(input real delay);
-        logic [31:0] rdata;
-        bit          done;
         real         fall_time;
         int          edges_at_fall;
         int          rises_at_fall;
@@ -391,24 +399,7 @@ module regack_reset_tb;
         end
         rises_at_fall = ack_rises;
 
-        hold_reset(fall_time);
-        rst_core_n = 1'b1;
-        repeat (PORT_RELEASE_EDGES) begin
-            @(posedge clk_reg);
-        end
-        #(SAMPLE_DELAY);
-        if (ack_rises != rises_at_fall) begin
-            fail($sformatf("reg_ack rose during the core reset or before the port left it, %s", where));
-        end
-
-        slot_value = 32'd0;
-        wait_ack("held read of ATT_SLOT after a core reset within an access", rdata, done);
-        if (done && rdata !== slot_value) begin
-            fail($sformatf("held read of ATT_SLOT after a core reset within an access gave %08h, expected %08h, %s",
-                           rdata, slot_value, where));
-        end
-        drop_request();
-        write_slot();
+        end_core_reset(fall_time, rises_at_fall, "held read of ATT_SLOT after a core reset within an access", where);
     endtask
 
     // Time from the request to the edge on which reg_ack rises, with no reset

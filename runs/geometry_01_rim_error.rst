@@ -7,7 +7,8 @@ its own rays to 150 m, and it draws few of them near the rim. This record
 measures the error of other rays in that region, on the specified
 arithmetic (the model package) against the testbench's double-precision
 geometry, with ``tb/probe/geometry_rim_tb.sv`` and ``make -j8
-geometry-rim-probe`` (``tb/probe/probe.mk``) of commit 08d6350. The probe
+geometry-rim-probe`` (``tb/probe/probe.mk``) of commit 08d6350, run again
+at 2273e2b with the same output. The probe
 has no pass or fail of its own, and CI does not run it. Each sweep runs
 on one thread; with eight side by side the fourteen took 3 min 12 s.
 

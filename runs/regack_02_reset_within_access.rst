@@ -25,7 +25,8 @@ be high at the fall; those cases must behave as the held ones. Otherwise
 the value of ``ATT_SLOT`` from before the reset, must be low from the third
 edge and must not rise again until the port leaves reset. The request is
 held through the reset and must then read the reset value.
-``make regack-bench`` (seed 1, commit c3e12c6):
+``make regack-bench`` (seed 1, commit c3e12c6, the same counts at
+2273e2b):
 
 .. code-block:: text
 

@@ -576,4 +576,7 @@ processor's top level:
   repeats the ECO finish stage's antenna and fill loops, its stage repeats
   the routing steps of the earlier ECO stages, its grade and 1.4 make rules
   have the same shape, and the two new benches repeat the set-up and the
-  port list of the top-level benches.
+  port list of the top-level benches. The reg_ack bench's end of a core
+  reset has the shape of its end of a port reset, and the geometry rim
+  probe repeats the locked testbench's double-precision ray, which a locked
+  file cannot share.
